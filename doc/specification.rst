@@ -1,0 +1,554 @@
+Epsomite-MEE specification
+==========================
+
+Epsomite-MEE is an inline memory encryption and integrity engine. It sits between the NoC and one die-to-die memory
+port of the compute chiplet. Every 64-byte line written to the memory die is encrypted with AES-128 in counter mode and
+tagged with a 64-bit Carter-Wegman MAC, and every line read back is checked before its plaintext is released. Counters
+are split, a 64-bit major counter and 64 seven-bit minor counters for each 4 KB page. They are cached on chip and
+authenticated by a counter tree of up to four levels under a root counter for each region. The block is one flat
+hardened level in ASAP7 at 1.1 GHz (909 ps), with 23 SRAM macros.
+
+The ports, registers, memory formats and every outcome that you can observe are specified in the Epsomite-MEE
+interface. This page specifies how the block is built: its units and their interfaces, the pipeline, the memories,
+the clocks and resets, and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - NoC slave
+     - ``mee_noc_slave``
+     - AR and AW intake, format checks, pending entry allocation, W beat intake, R and B responses in order
+   * - dispatch
+     - ``mee_dispatch``
+     - region lookup, key check, hazard check, counter lookup control, minor increment, commit, replay
+   * - counter cache
+     - ``mee_counter_cache``
+     - 256 blocks in 64 sets of 4 ways, valid, dirty and replacement flops, way select, store buffer and forwarding,
+       maintenance port for the walker
+   * - tree walker
+     - ``mee_tree_walker``
+     - fills, write-backs, page re-encryption, node re-MAC, region initialisation
+   * - AES core
+     - ``mee_aes_core``
+     - key store, job queue, block scheduler, AES input builder, ``ROUND_UNITS`` round units, one key expander
+   * - AES round
+     - ``mee_aes_round``
+     - one AES round in two pipeline stages, holding two blocks (even and odd phase)
+   * - key expander
+     - ``mee_aes_key_expand``
+     - on-the-fly round keys for two key contexts in each phase
+   * - hash
+     - ``mee_gf_hash``
+     - GF(2\ :sup:`64`) polynomial hash, one 64-bit word every two cycles
+   * - pending buffer
+     - ``mee_pending_buffer``
+     - 64 line entries, their state, line-address match, keystream and data storage, tag checks
+   * - d2d master
+     - ``mee_d2d_master``
+     - AR, AW and W issue for lines, MAC slots and walker transfers; R and B routing by ID
+   * - registers
+     - ``mee_regs``
+     - AXI4-Lite front end on ``ctl_clk``, control and status registers, region table, root counters
+   * - wrappers
+     - ``mee_sram_64x256``, ``mee_sram_64x28``, ``mee_regfile_64x64``, ``mee_clock_gate``, ``mee_ctl_clock``,
+       ``mee_reset_pipe``
+     - SRAM macros, clock gating cells and reset pipelines
+
+``ROUND_UNITS`` is a parameter of ``mee`` and ``mee_aes_core`` (3; 2 to 4 are legal, and only 3 and 4 keep the rate).
+
+Read and write flow
+-------------------
+
+The NoC slave accepts an AR when dispatch can issue it in the same cycle and a pending entry is free. It allocates the
+entry at the handshake, and the counter and key macros are addressed from the AR fields in that cycle. An AW allocates an
+entry at its handshake. Its W beats are written as plaintext into the entry, and the write is issued to dispatch after
+its last beat, with a flag that says whether the format and strobes were legal. Reads are issued ahead of waiting writes.
+
+Dispatch runs a three-stage pipeline on each request (table below), then commits it to the pending buffer in cycle 3. A
+read commits with its counter. The pending buffer issues the data AR and the MAC-slot AR, and the AES core computes the
+four keystream blocks and the tag pad into the entry. A read R beat is accepted only when the entry's keystream is
+complete and the hash can take it. The beat is XORed with the keystream into plaintext in the entry, and its ciphertext
+goes to the hash. The MAC slot and the hash result are XORed into the entry's header word, which then holds
+pad XOR stored tag XOR hash, zero for a good line. When the check is complete, the NoC slave returns the line in order,
+or SLVERR with zero data.
+
+A write commits with its incremented minor counter. When the AES core produces the write's keystream, the pending
+buffer reads the plaintext beat, XORs the keystream in and writes the ciphertext back, in the cycles that the AES result
+fixes. The d2d master then sends the line, paced by the hash, which takes the same ciphertext. The tag is the hash
+XOR the pad, and it is written with the key ID to the line's MAC slot. The entry retires when both B responses have
+returned, and the NoC slave sends the write's B response in order.
+
+.. list-table:: Keystream latency of a read hit on an idle engine
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - AR handshake; counter macros addressed with the set index and key macro with the key ID, straight from the port
+   * - 1
+     - macro outputs; tag compare and minor extraction next to each way; region lookup, key check and hazard match
+   * - 2
+     - way select and store-buffer forwarding; counter registered
+   * - 3
+     - commit; five AES inputs built and round key 0 added; even-phase blocks enter
+   * - 4
+     - odd-phase blocks enter
+   * - 4 to 24
+     - ten rounds of two cycles in each phase; even blocks leave at the end of cycle 23, odd blocks at the end of 24
+   * - 25
+     - last keystream block written into the pending entry
+   * - 26
+     - the entry's keystream is complete; the first d2d R beat can be accepted
+ 
+The bound of the specification is 26 cycles, so the design has no cycle to spare. The count holds for a read hit that
+finds the round units free. Under load, reads are handed AES slots ahead of writes, and the bench reports the loaded
+latency as well.
+
+Rates
+~~~~~
+
+A round unit holds two blocks, one in each phase, for 20 cycles. Three units hold a batch of six blocks every 20 cycles.
+A line needs five blocks (four keystream blocks and one pad), so six slots serve 1.2 lines and a line costs 16.7 cycles
+against the 18 of the specification. A batch is filled in queue order, so six consecutive blocks span at most two lines,
+and each phase holds at most two keys. The key expander has two contexts in each phase, so every slot can be filled in
+any key order. With two round units a line would cost 25 cycles.
+
+The hash takes one word every two cycles and eight words a line, so 16 cycles a line, and it is paced at one beat every
+four cycles. A line needs five beats on the d2d port and four on the NoC port, well under the 16.7 cycles.
+
+Dispatch
+--------
+
+Dispatch issues at most one request a cycle. A request that cannot complete (a counter miss, a hazard, a page
+overflow) is not committed. The request and every younger one in the pipeline are squashed, and they are issued again in
+order from the replay queue once the cause has cleared. A miss hands the block to the tree walker, and dispatch issues
+nothing while the walker is busy, so the walker owns the counter cache and requests are served in order. A counter miss
+therefore never holds a cache way, and it holds only its own pending entry, which no other request waits for.
+
+Checks in cycle 1, in this order of precedence:
+
+1. ``req_bad`` (format or strobes) gives an error commit.
+2. ``CONTROL.ENABLE`` clear, key ID 0, key not valid, or no valid and ready region gives an error commit.
+3. A hazard (the line matches a committed entry that has not retired, or a request ahead in the pipeline) gives a replay.
+4. A counter miss hands the page block to the walker.
+5. A write whose minor is 127 hands the page to the walker for re-encryption.
+6. A read whose minor is 0 commits as a zero line.
+7. Otherwise the request commits as a read or a write.
+
+Counter forwarding
+~~~~~~~~~~~~~~~~~~
+
+The counter macros have one port and no write mask, so a minor increment rewrites the whole 256-bit half that holds it.
+The counter cache keeps the last written halves in a store buffer of four entries, each with its set, way and half. Any
+lookup of the same half takes the buffer's copy, merged in cycle 2. A write in cycle 2 is visible to the request in
+cycle 2 of the next cycle, so two writes to one block in consecutive cycles both count. The store buffer writes the
+macro in a cycle with no lookup, and dispatch stops issuing for one cycle when it is full.
+
+Counter cache
+-------------
+
+.. list-table:: Cache organisation
+   :header-rows: 1
+
+   * - item
+     - value
+   * - sets, ways
+     - 64, 4
+   * - set index of a level-*k* block holding address *A*
+     - *A*\ [17+6\ *k* : 12+6\ *k*] XOR (21 · *k*) mod 64
+   * - tag (28-bit macro word)
+     - [27] 0, [26:24] region, [23:22] level *k*, [21:0] address bits [39 : 18+6\ *k*] right-aligned
+   * - data
+     - way *w* half 0 in macro 2\ *w*, half 1 in macro 2\ *w*\ +1 (counter block format of the interface)
+   * - valid, dirty
+     - flops, cleared by core reset
+   * - replacement
+     - tree pseudo-LRU, 3 flops a set; an invalid way is chosen first
+
+The set index mixes the level into the block index, so a block and its parent share a set for one address in 64.
+
+Maintenance port (walker to cache). The walker issues one operation at a time; the cache raises ``mt_ready`` only while
+dispatch is stalled and the store buffer is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mt_op``
+     - operation
+     - result
+   * - 0 ``LOOKUP``
+     - look up ``mt_set``, ``mt_tag``
+     - ``mt_hit``, ``mt_way_out``, ``mt_data_out``, ``mt_dirty_out``
+   * - 1 ``VICTIM``
+     - choose a way in ``mt_set``
+     - ``mt_way_out``, ``mt_valid_out``, ``mt_dirty_out``, ``mt_tag_out``, ``mt_data_out`` of that way
+   * - 2 ``WRITE``
+     - write ``mt_data``, ``mt_tag`` into ``mt_set``, ``mt_way``; valid set, dirty from ``mt_dirty``, way made most recent
+     - none
+   * - 3 ``INVALIDATE``
+     - clear valid of every way whose tag region is ``mt_tag[26:24]``
+     - none
+
+Every operation ends with a one-cycle ``mt_done`` pulse; results are valid with it.
+
+Tree walker
+-----------
+
+The walker is a sequential engine. It handles one operation at a time, waits for the B responses of each of its
+writes before the next step, and keeps its own buffers (one block and its MAC for each level, a line buffer and a
+keystream buffer), so that it never needs a cache way or a pending entry it does not own.
+
+Fill of a level-0 block: the walker looks up levels 1 to *L*\ −1 until it finds a cached ancestor, or takes the root
+counter. It then fetches the missing records from the top down. Each record is checked against its parent's counter
+(the cached node's major and minor for this child, or the root counter and 0 for the top block). A checked record is
+installed: the walker asks for a victim, reads the victim out into its write-back buffer, writes the new block into the
+way, and then writes the victim back if it was dirty. A record that fails its check, or a d2d error, ends the fill:
+the waiting request commits as an error (SLVERR), ``IRQ_STATUS.FILL_FAIL`` is set, and no way is taken.
+
+Write-back of a dirty block *V* at level *k*: the walker finds the lowest cached ancestor at level *m* > *k*, or the root.
+It fetches and checks the records between *m* and *k* into its level buffers without installing them, increments every
+minor counter on the path (the cached ancestor in place, made dirty, or the root counter), computes the tags from the
+top down and writes the records from level *m*\ −1 down to *V*. Nothing is installed, so a write-back never causes
+another eviction, and it ends with every record in memory consistent with its parent.
+
+Page re-encryption, after a write finds minor 127: the walker waits until no committed entry of the page is in flight,
+then for each line with a non-zero minor reads the line and its MAC slot, checks it under the key ID stored in the slot,
+decrypts it, encrypts it under the next major counter and minor 1, and writes the line and its slot. The block's major
+counter is then incremented and each non-zero minor set to 1. A line that fails its check is left unchanged. Node re-MAC
+after a node minor overflow works the same way on the 64 child records, which keep their contents and get new tags.
+
+Region initialisation: the walker invalidates the region's blocks in the cache, advances the root counter, and writes
+every record from level 0 up, each with zero counters and the tag of an all-zero block (whose hash is zero, so the tag is
+the pad).
+
+AES core
+--------
+
+The key store is one ``mee_sram_64x256``, addressed by key ID: bits [127:0] the AES key, [191:128] the hash key, and
+[255:192] reserved. It is written only from the control registers. A valid flop per key ID is set when the key is
+written and cleared by core reset.
+
+Jobs enter a queue of four. A line job is five blocks (keystream 0 to 3 and the pad) under one key; a record job is
+one pad. The scheduler starts a batch when the round units are free and the queue holds work. It takes the oldest read
+first, then the walker's jobs, then writes. It fills the three even slots, then the three odd slots, in queue order, and
+leaves a slot empty rather than put a third key in one phase. Round key 0 is the key itself. The key expander computes
+each later round key in two stages, one context per phase on each of its two datapaths, and broadcasts both contexts of
+each phase to every unit, where each slot selects its own.
+
+Dispatch reads the key store in cycle 0 (``key_rd_valid``, ``key_rd_id``). The core keeps that key with its ID and
+uses it for the next job with the same key ID. Any other job reads the key store again before it can start.
+
+Results leave on one lane for each round unit, at most one block a lane a cycle, and their consumers take them
+without back-pressure. Within one phase the blocks of a lane group have distinct block numbers.
+
+Pending buffer
+--------------
+
+.. list-table:: Entry storage
+   :header-rows: 1
+
+   * - storage
+     - contents
+   * - data, 8 ``mee_regfile_64x64`` (pair *j* holds beat *j*)
+     - keystream, then plaintext (read); plaintext, then ciphertext (write)
+   * - header word, 1 ``mee_regfile_64x64``
+     - pad, XORed with the stored tag and the hash (read); pad, then tag (write)
+   * - header fields, 1 ``mee_regfile_64x64``
+     - AXI ID, key ID, kind, burst length
+   * - flops
+     - line address for the match, state bits
+
+AES results are written one cycle after they leave the round units. A write entry's result is a read-modify-write of
+the data pair: the pair's read port is taken in the result's cycle and its write port in the next. Other readers of a
+pair (R beats, NoC R data, d2d W data) yield to it.
+
+Hash
+----
+
+``mee_gf_hash`` computes the polynomial hash of the interface, one word every two cycles in a two-stage carry-less
+multiplier with reduction. It serves one line at a time from two ports, the pending buffer's and the walker's, and keeps
+the hash key it was given with the line.
+
+Unit interfaces
+---------------
+
+Signals are named from the receiving unit's point of view only where a table says so. All units run on ``clk`` with
+``rst_n``, except the front end of ``mee_regs``. Vectors of a lane or an entry are flattened, lane 0 in the low bits.
+
+.. list-table:: NoC slave to dispatch (request, issue in the handshake cycle)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``req_valid``, ``req_ready``
+     - 1, 1
+     - handshake; the handshake cycle is dispatch cycle 0
+   * - ``req_write``
+     - 1
+     - write
+   * - ``req_bad``
+     - 1
+     - illegal burst, length, size, alignment or strobes
+   * - ``req_addr``
+     - 40
+     - byte address (for a read, straight from ``noc_araddr`` in the AR handshake cycle)
+   * - ``req_id``, ``req_key``, ``req_len``
+     - 8, 6, 8
+     - AXI ID, key ID (``*user``), burst length
+   * - ``req_entry``
+     - 6
+     - the pending entry allocated at the AR or AW handshake
+
+.. list-table:: Dispatch to pending buffer
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``commit_valid``
+     - 1
+     - commit an entry (cycle 3)
+   * - ``commit_entry``
+     - 6
+     - entry
+   * - ``commit_kind``
+     - 2
+     - 0 read, 1 write, 2 zero line (read of an unwritten line), 3 error
+   * - ``commit_line``
+     - 34
+     - line address bits [39:6]
+   * - ``commit_mac_addr``
+     - 40
+     - address of the line's MAC slot
+   * - ``commit_key``
+     - 6
+     - key ID
+   * - ``commit_sample``
+     - 1
+     - a read committed in cycle 3 of its AR handshake, to be timed into ``LATENCY``
+   * - ``match_line`` (to pending), ``match_hit`` (from pending)
+     - 34, 1
+     - combinational: a committed entry that has not retired holds this line
+   * - ``page_line`` (to pending), ``page_busy`` (from pending)
+     - 28, 1
+     - combinational: a committed entry that has not retired is in this page (address bits [39:12]); used by the walker
+
+.. list-table:: AES core job ports (A from dispatch, B from walker, prefix ``ja_`` and ``jb_``)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``key_rd_valid``, ``key_rd_id``
+     - 1, 6
+     - dispatch cycle 0 key prefetch (port A only)
+   * - ``j?_valid``, ``j?_ready``
+     - 1, 1
+     - handshake; port A ``ja_ready`` is high only when the queue can take every job that dispatch has in flight
+   * - ``j?_kind``
+     - 2
+     - 0 line keystream and pad (5 blocks), 2 record pad (1 block)
+   * - ``j?_write``
+     - 1
+     - port A: the job is a write's (lower priority)
+   * - ``j?_tag``
+     - 6
+     - returned with each result (port A: the pending entry)
+   * - ``j?_key``
+     - 6
+     - key ID
+   * - ``j?_major``, ``j?_minor``, ``j?_addr``
+     - 64, 7, 34
+     - counter and address fields of the AES input
+
+.. list-table:: AES core result lanes (``ROUND_UNITS`` lanes)
+   :header-rows: 1
+
+   * - signal
+     - width a lane
+     - meaning
+   * - ``res_valid``
+     - 1
+     - a block leaves the lane this cycle
+   * - ``res_port``
+     - 1
+     - 0 port A (pending buffer), 1 port B (walker)
+   * - ``res_tag``
+     - 6
+     - the job's tag
+   * - ``res_block``
+     - 3
+     - 0 to 3 keystream block, 4 pad
+   * - ``res_data``
+     - 128
+     - AES output
+   * - ``res_hkey``
+     - 64
+     - the job key's hash key (with every block)
+
+.. list-table:: Walker to d2d master (prefix ``wd_``), walker to hash (prefix ``wh_``)
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``wd_ar_valid``, ``wd_ar_ready``, ``wd_ar_addr``, ``wd_ar_len``
+     - 1, 1, 40, 8
+     - read burst; the walker has at most one read in flight
+   * - ``wd_r_valid``, ``wd_r_data``, ``wd_r_resp``, ``wd_r_last``
+     - 1, 128, 2, 1
+     - read beats, always accepted
+   * - ``wd_aw_valid``, ``wd_aw_ready``, ``wd_aw_addr``, ``wd_aw_len``
+     - 1, 1, 40, 8
+     - write burst
+   * - ``wd_w_valid``, ``wd_w_ready``, ``wd_w_data``, ``wd_w_last``
+     - 1, 1, 128, 1
+     - write beats, all strobes set
+   * - ``wd_b_valid``, ``wd_b_resp``
+     - 1, 2
+     - write response, always accepted
+   * - ``wh_valid``, ``wh_ready``, ``wh_data``, ``wh_last``, ``wh_key``
+     - 1, 1, 128, 1, 64
+     - one beat (two words) of a line to hash, with its hash key
+   * - ``wh_done``, ``wh_value``
+     - 1, 64
+     - the hash of the line
+
+.. list-table:: Dispatch and walker
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``wk_valid``, ``wk_ready``
+     - 1, 1
+     - dispatch hands an operation to the walker
+   * - ``wk_op``
+     - 1
+     - 0 fill of the page block, 1 page re-encryption
+   * - ``wk_addr``, ``wk_region``
+     - 40, 3
+     - the request's address and region
+   * - ``wk_way``
+     - 2
+     - re-encryption: the way that holds the page block
+   * - ``wk_done``, ``wk_error``
+     - 1, 1
+     - the operation has ended; the fill failed
+   * - ``wk_busy``
+     - 1
+     - the walker is working; dispatch issues nothing
+
+.. list-table:: Registers to the core units
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ctl_enable``, ``ctl_quiesce``
+     - 1, 1
+     - ``CONTROL`` bits
+   * - ``region_base``, ``region_meta``
+     - 8 × 28
+     - address bits [39:12]
+   * - ``region_levels``, ``region_valid``, ``region_ready``
+     - 8 × 3, 8, 8
+     - region configuration
+   * - ``region_root``
+     - 8 × 64
+     - root counters
+   * - ``root_wr_valid``, ``root_wr_region``, ``root_wr_value``
+     - 1, 3, 64
+     - walker updates a root counter
+   * - ``init_valid``, ``init_region``, ``init_accept``
+     - 1, 3, 1
+     - initialisation request to the walker
+   * - ``init_done``
+     - 1
+     - walker sets ``READY`` of the region it initialised
+   * - ``kw_valid``, ``kw_ready``, ``kw_id``, ``kw_data``
+     - 1, 1, 6, 256
+     - key write to the AES core
+   * - ``key_valid``
+     - 64
+     - from the AES core
+   * - ``event_*``
+     - 1 each
+     - one-cycle pulses that set ``IRQ_STATUS`` bits or count (``event_page_overflow``, ``event_node_overflow``,
+       ``event_write_error``, ``event_meta_write_error``, ``event_reencrypt_fail``, ``event_fill_fail``,
+       ``event_read_fail``, ``event_read``, ``event_write``, ``event_miss``)
+   * - ``overflow_page``
+     - 28
+     - page of the last page overflow, with ``event_page_overflow``
+   * - ``latency_valid``, ``latency_value``
+     - 1, 8
+     - a ``LATENCY`` sample
+   * - ``status_idle``, ``status_stall``, ``status_walker_busy``, ``status_init_busy``
+     - 1 each
+     - ``STATUS`` bits
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - organisation
+   * - counter data
+     - ``fakeram7_64x256``
+     - 8
+     - 64 sets, two per way
+   * - counter tags
+     - ``fakeram7_64x28``
+     - 4
+     - one per way
+   * - keys
+     - ``fakeram7_64x256``
+     - 1
+     - one word a key ID
+   * - pending data
+     - ``fakeregfile_64x64``
+     - 8
+     - 64 entries of 512 bits
+   * - pending header
+     - ``fakeregfile_64x64``
+     - 2
+     - header word and header fields
+
+Every macro sits behind a wrapper. The macros read synchronously: the address and enable are sampled at the clock edge
+and the data is valid 218 ps later, in the cycle after a read access only, so a unit registers the data that it needs in
+that cycle. A write access returns no data. The register file has one write port and one read port on one clock in this
+design, a write mask in which a set bit writes its bit, and returns the old contents when one address is read and
+written in the same cycle. The models used in simulation are the project's
+own, because the kit ships none for these macros or one with other ports.
+
+Clocks and resets
+-----------------
+
+``ctl_clk`` is the output of the one clock-gating cell in ``mee_ctl_clock``, on the ``clk`` tree and enabled by
+``ctl_clk_en``. The SDC creates it on that cell's output with edges 1, 2 and 5 of ``clk``. Every path between ``clk``
+and ``ctl_clk`` is synchronous and is timed in one ``clk`` period. The core side of the register block samples the front
+end's request registers and updates the registers that the front end reads only in cycles that end on a ``ctl_clk``
+edge, so that each value is stable for a whole control cycle.
+
+``core_rst_n`` is registered by ``mee_reset_pipe`` on ``clk`` through three stages and distributed to the units as
+``rst_n``. ``ctl_rst_n`` is registered by a second ``mee_reset_pipe`` on ``ctl_clk``. The minimum lengths in the
+interface (8 ``clk`` cycles each) cover the pipeline and a clear of every unit's state in one cycle, with margin.
+
+Floorplan
+---------
+
+The first synthesis gives the standard-cell area, and the outline follows from 52.5% starting utilization: standard
+cell area at the start of placement over core area less macro area. The macros hold 16,695 um\ :sup:`2`
+(9 × 1,556.1, 4 × 87.8 and 10 × 234.1). The plan's estimate of 9,000 um\ :sup:`2` of cells gives a core of about
+33,800 um\ :sup:`2`, 260 x 130 um. The values measured for this design are recorded in the run records.
