@@ -131,7 +131,8 @@ order from the replay queue once the cause has cleared. A miss hands the block t
 nothing while the walker is busy, so the walker owns the counter cache and requests are served in order. A counter miss
 therefore never holds a cache way, and it holds only its own pending entry, which no other request waits for.
 
-Checks in cycle 1, in this order of precedence:
+Checks, in this order of precedence (the first three in cycle 1, the counter checks in cycle 2 on the merged
+counter):
 
 1. ``req_bad`` (format or strobes) gives an error commit.
 2. ``CONTROL.ENABLE`` clear, key ID 0, key not valid, or no valid and ready region gives an error commit.
@@ -148,7 +149,12 @@ The counter macros have one port and no write mask, so a minor increment rewrite
 The counter cache keeps the last written halves in a store buffer of four entries, each with its set, way and half. Any
 lookup of the same half takes the buffer's copy, merged in cycle 2. A write in cycle 2 is visible to the request in
 cycle 2 of the next cycle, so two writes to one block in consecutive cycles both count. The store buffer writes the
-macro in a cycle with no lookup, and dispatch stops issuing for one cycle when it is full.
+macro only in a cycle in which neither cycle 0 nor cycle 1 of the pipeline holds a request, because a request in cycle 1
+already holds the macro's old half and would lose the drained entry. Dispatch issues a request only when the entries in
+use, plus the writes in cycles 1 and 2, plus the request itself if it is a write, are at most four.
+
+A write's increment sets the way's dirty flop in cycle 2, and every hit makes its way the most recent. A request
+replayed for a hazard waits until the entry that blocks it retires.
 
 Counter cache
 -------------
@@ -217,11 +223,15 @@ minor counter on the path (the cached ancestor in place, made dirty, or the root
 top down and writes the records from level *m*\ −1 down to *V*. Nothing is installed, so a write-back never causes
 another eviction, and it ends with every record in memory consistent with its parent.
 
+If a record fetched during a write-back fails its check, or a d2d error ends the write-back, the write-back is
+dropped and ``IRQ_STATUS.META_WRITE_ERROR`` is set, so that a later fill of the block fails and reports it.
+
 Page re-encryption, after a write finds minor 127: the walker waits until no committed entry of the page is in flight,
 then for each line with a non-zero minor reads the line and its MAC slot, checks it under the key ID stored in the slot,
 decrypts it, encrypts it under the next major counter and minor 1, and writes the line and its slot. The block's major
 counter is then incremented and each non-zero minor set to 1. A line that fails its check is left unchanged. Node re-MAC
 after a node minor overflow works the same way on the 64 child records, which keep their contents and get new tags.
+Every child is rewritten, the one being written back included, which then gets minor 1 under the new major counter.
 
 Region initialisation: the walker invalidates the region's blocks in the cache, advances the root counter, and writes
 every record from level 0 up, each with zero counters and the tag of an all-zero block (whose hash is zero, so the tag is
