@@ -1,7 +1,7 @@
 // Control clock
 module mee_ctl_clock (
   input  logic clk,
-  input  logic rst_n,
+  input  logic core_rst_n,
   input  logic ctl_clk_en,
   input  logic scan_en,
   output logic ctl_clk
@@ -18,11 +18,12 @@ module mee_ctl_clock (
     .gated_clk   (ctl_clk)
   );
 
-  // check that the phase input alternates
+  // check that the phase input alternates once the reset pin has been low; the raw pin is used because every flop,
+  // the reset pipeline's too, may start at any value
   always_ff @(posedge clk) begin
     phase_q <= ctl_clk_en;
-    armed_q <= rst_n;
-    if (rst_n && armed_q && !scan_en) begin
+    armed_q <= core_rst_n;
+    if (core_rst_n && armed_q && !scan_en) begin
       assert (ctl_clk_en != phase_q);
     end
   end
