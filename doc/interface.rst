@@ -129,7 +129,8 @@ Both resets are synchronous and active low.
        ``core_rst_n`` is first sampled low until at most 4 cycles after it is sampled high
    * - ``ctl_rst_n``
      - 8 ``clk`` cycles (4 ``ctl_clk`` cycles)
-     - the AXI4-Lite front end only; a transfer that it cuts off is lost, and no register changes because of it
+     - the AXI4-Lite front end only; a transfer that it cuts off gets no response, and a write that it cuts off
+       before its B response may or may not have been performed
      - ``cfg_`` ready and valid outputs are low from the ``ctl_clk`` cycle after it is first sampled low until at most
        3 ``ctl_clk`` cycles after it is sampled high
 
@@ -322,7 +323,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at 4-byte aligned offsets; a write with any strobe bit low is performed on the enabled
-bytes. A read of an unmapped offset returns 0 with OKAY, and a write to it is ignored.
+bytes. A read of an unmapped offset returns 0 with OKAY, and a write to it is ignored. A write takes effect before its
+B response is sent, so a NoC request accepted after that B response sees the new value. The port serves one transfer at
+a time, reads first. A transfer that the port has accepted when ``core_rst_n`` is asserted is still answered, with
+SLVERR (and zero data for a read); the registers are reset in any case.
 
 .. list-table:: Control and status registers
    :header-rows: 1
