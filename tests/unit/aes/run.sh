@@ -29,7 +29,7 @@ for units in "${@:-3}"; do
   "$build/obj_$units/tb_aes_core" || status=1
 done
 
-for bench in tb_aes_datapath tb_aes_core_x; do
+for bench in tb_aes_sbox tb_aes_datapath tb_aes_core_x; do
   echo "aes: building $bench with Icarus"
   if ! iverilog -g2012 -o "$build/$bench.vvp" "$root/tests/unit/aes/$bench.sv" "${sources[@]}" \
       > "$build/$bench.iverilog.log" 2>&1; then
