@@ -108,9 +108,10 @@ module mee_regs (
 
   localparam logic [31:0] BLOCK_ID = 32'h4D45_4501;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FRONT_IDLE,
     FRONT_READ,
+    FRONT_WRITE,
     FRONT_READ_RESPONSE,
     FRONT_WRITE_RESPONSE
   } front_state_t;
@@ -118,18 +119,27 @@ module mee_regs (
   // Front end (ctl_clk)
   logic         ctl_reset_n;
   logic         core_active_q;
+  logic         core_reset;
   logic         port_open;
   front_state_t front_state_q;
   logic         read_held_q;
   logic         write_address_held_q;
   logic         write_data_held_q;
+  logic         read_failed_q;
+  logic         write_failed_q;
+  logic         read_fail;
+  logic         write_fail;
+  logic         response_error_q;
   logic [9:0]   read_address_q;
   logic [9:0]   write_address_q;
   logic [31:0]  write_data_q;
   logic [3:0]   write_strobe_q;
   logic [31:0]  read_data_q;
-  logic         write_commit_q;
-  logic         write_posted_q;
+  logic         read_accept;
+  logic         write_address_accept;
+  logic         write_data_accept;
+  logic         read_response_accept;
+  logic         write_response_accept;
   logic         request_valid;
   logic         request_write;
 
@@ -192,38 +202,74 @@ module mee_regs (
 
   assign port_open = ctl_reset_n & core_active_q;
 
+  // The front end reads the core reset directly as well, so that no transfer is answered from a core that is
+  // already being reset.
+  assign core_reset = ~rst_n;
+
   // Channel ready and response outputs
   assign cfg_arready = port_open & ~read_held_q;
-  assign cfg_awready = port_open & ~write_address_held_q & ~write_commit_q;
-  assign cfg_wready  = port_open & ~write_data_held_q & ~write_commit_q;
-  assign cfg_rvalid  = port_open & (front_state_q == FRONT_READ_RESPONSE);
-  assign cfg_bvalid  = port_open & (front_state_q == FRONT_WRITE_RESPONSE);
+  assign cfg_awready = port_open & ~write_address_held_q;
+  assign cfg_wready  = port_open & ~write_data_held_q;
+  assign cfg_rvalid  = ctl_reset_n & (front_state_q == FRONT_READ_RESPONSE);
+  assign cfg_bvalid  = ctl_reset_n & (front_state_q == FRONT_WRITE_RESPONSE);
   assign cfg_rdata   = read_data_q;
-  assign cfg_rresp   = 2'b00;
-  assign cfg_bresp   = 2'b00;
+  assign cfg_rresp   = {response_error_q, 1'b0};
+  assign cfg_bresp   = {response_error_q, 1'b0};
 
-  assign request_valid = (front_state_q == FRONT_READ) | write_posted_q;
-  assign request_write = write_posted_q;
+  // Handshakes
+  assign read_accept           = cfg_arvalid & cfg_arready;
+  assign write_address_accept  = cfg_awvalid & cfg_awready;
+  assign write_data_accept     = cfg_wvalid & cfg_wready;
+  assign read_response_accept  = cfg_rvalid & cfg_rready;
+  assign write_response_accept = cfg_bvalid & cfg_bready;
+
+  assign request_valid = (front_state_q == FRONT_READ) | (front_state_q == FRONT_WRITE);
+  assign request_write = (front_state_q == FRONT_WRITE);
+
+  // Mark a transfer that is held, even in part, during a core reset. It is answered with SLVERR and never reaches
+  // the registers after the reset.
+  always_ff @(posedge ctl_clk) begin
+    if (!ctl_reset_n) begin
+      read_failed_q  <= 1'b0;
+      write_failed_q <= 1'b0;
+    end else begin
+      if (read_response_accept) begin
+        read_failed_q <= 1'b0;
+      end else if (core_reset && (read_held_q || read_accept)) begin
+        read_failed_q <= 1'b1;
+      end
+      if (write_response_accept) begin
+        write_failed_q <= 1'b0;
+      end else if (core_reset && (write_address_held_q || write_data_held_q || write_address_accept
+                                  || write_data_accept)) begin
+        write_failed_q <= 1'b1;
+      end
+    end
+  end
+
+  assign read_fail  = read_failed_q | core_reset;
+  assign write_fail = write_failed_q | core_reset;
 
   // Front end sequence
   always_ff @(posedge ctl_clk) begin
-    if (!port_open) begin
+    if (!ctl_reset_n) begin
       front_state_q        <= FRONT_IDLE;
       read_held_q          <= 1'b0;
       write_address_held_q <= 1'b0;
       write_data_held_q    <= 1'b0;
+      response_error_q     <= 1'b0;
       read_data_q          <= '0;
     end else begin
       // capture channels
-      if (cfg_arvalid && cfg_arready) begin
+      if (read_accept) begin
         read_held_q    <= 1'b1;
         read_address_q <= cfg_araddr[11:2];
       end
-      if (cfg_awvalid && cfg_awready) begin
+      if (write_address_accept) begin
         write_address_held_q <= 1'b1;
         write_address_q      <= cfg_awaddr[11:2];
       end
-      if (cfg_wvalid && cfg_wready) begin
+      if (write_data_accept) begin
         write_data_held_q <= 1'b1;
         write_data_q      <= cfg_wdata;
         write_strobe_q    <= cfg_wstrb;
@@ -233,17 +279,40 @@ module mee_regs (
       case (front_state_q)
         FRONT_IDLE: begin
           if (read_held_q) begin
-            if (core_idle && !write_commit_q) begin
+            if (read_fail) begin
+              front_state_q    <= FRONT_READ_RESPONSE;
+              response_error_q <= 1'b1;
+              read_data_q      <= '0;
+            end else if (core_idle) begin
               front_state_q <= FRONT_READ;
             end
           end else if (write_address_held_q && write_data_held_q) begin
-            front_state_q <= FRONT_WRITE_RESPONSE;
+            if (write_fail) begin
+              front_state_q    <= FRONT_WRITE_RESPONSE;
+              response_error_q <= 1'b1;
+            end else if (core_idle) begin
+              front_state_q <= FRONT_WRITE;
+            end
           end
         end
         FRONT_READ: begin
-          if (core_done_q) begin
-            front_state_q <= FRONT_READ_RESPONSE;
-            read_data_q   <= core_read_data_q;
+          if (core_reset) begin
+            front_state_q    <= FRONT_READ_RESPONSE;
+            response_error_q <= 1'b1;
+            read_data_q      <= '0;
+          end else if (core_done_q) begin
+            front_state_q    <= FRONT_READ_RESPONSE;
+            response_error_q <= 1'b0;
+            read_data_q      <= core_read_data_q;
+          end
+        end
+        FRONT_WRITE: begin
+          if (core_reset) begin
+            front_state_q    <= FRONT_WRITE_RESPONSE;
+            response_error_q <= 1'b1;
+          end else if (core_done_q) begin
+            front_state_q    <= FRONT_WRITE_RESPONSE;
+            response_error_q <= 1'b0;
           end
         end
         FRONT_READ_RESPONSE: begin
@@ -266,29 +335,6 @@ module mee_regs (
     end
   end
 
-  // Post a write to the core after its B handshake, so that a write takes effect if and only if its B response
-  // was taken. These two flops are cleared by the core reset only, and AW and W stay closed while a write is
-  // committed, because a control reset that arrives after the handshake must not lose the write.
-  always_ff @(posedge ctl_clk) begin
-    if (!core_active_q) begin
-      write_commit_q <= 1'b0;
-      write_posted_q <= 1'b0;
-    end else begin
-      if (cfg_bvalid && cfg_bready) begin
-        write_commit_q <= 1'b1;
-      end else if (write_posted_q && core_done_q) begin
-        write_commit_q <= 1'b0;
-      end
-      if (write_posted_q) begin
-        if (core_done_q) begin
-          write_posted_q <= 1'b0;
-        end
-      end else if (write_commit_q && core_idle) begin
-        write_posted_q <= 1'b1;
-      end
-    end
-  end
-
   // Core request stage. It moves only in cycles that end on a ctl_clk edge, so the front end sees
   // core_done_q, core_busy_q and core_read_data_q stable for a whole control cycle.
   assign core_idle  = ~core_done_q & ~core_busy_q;
@@ -304,7 +350,8 @@ module mee_regs (
         core_busy_q <= key_write_start;
         core_done_q <= ~key_write_start;
       end else if (core_busy_q) begin
-        // Hold the port until the key store has taken the key, so that KEY_DATA cannot change under kw_data.
+        // Hold the write until the key store has taken the key, so that its B response follows kw_ready and
+        // KEY_DATA cannot change under kw_data.
         if (!kw_valid_q) begin
           core_busy_q <= 1'b0;
           core_done_q <= request_valid;

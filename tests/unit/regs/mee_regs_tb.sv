@@ -193,6 +193,60 @@ module mee_regs_tb;
     bresp_sampled <= cfg_bresp;
   end
 
+  // Reset samples of the last three ctl_clk edges
+  logic [2:0] ctl_reset_history = 3'b111;
+  logic       core_reset_history = 1'b1;
+
+  // Record the ctl_clk edge after which each response was first presented, and the core outputs and key store
+  // writes in that first cycle
+  time          last_ctl_edge = 0;
+  time          b_presented_time = 0;
+  time          r_presented_time = 0;
+  bit           b_waiting = 0;
+  bit           r_waiting = 0;
+  logic [1:0]   b_held_resp;
+  logic [1:0]   r_held_resp;
+  logic [31:0]  r_held_data;
+  logic [1:0]   b_control;
+  logic [7:0]   b_irq_enable;
+  logic [223:0] b_region_base;
+  logic [223:0] b_region_meta;
+  logic [23:0]  b_region_levels;
+  logic [7:0]   b_region_valid;
+  logic [7:0]   b_region_ready;
+  logic         b_init_busy;
+  int           b_key_writes;
+
+  always @(posedge ctl_clk) begin
+    if (cfg_bvalid && !b_waiting) begin
+      b_presented_time <= last_ctl_edge;
+      b_control        <= {ctl_quiesce, ctl_enable};
+      b_irq_enable     <= dut.irq_enable_q;
+      b_region_base    <= region_base;
+      b_region_meta    <= region_meta;
+      b_region_levels  <= region_levels;
+      b_region_valid   <= region_valid;
+      b_region_ready   <= region_ready;
+      b_init_busy      <= init_valid || status_init_busy || dut.init_active_q;
+      b_key_writes     <= key_writes;
+    end
+    if (cfg_rvalid && !r_waiting) r_presented_time <= last_ctl_edge;
+
+    // check that a response holds still until its handshake
+    if (cfg_bvalid && b_waiting) check(cfg_bresp === b_held_resp, "BRESP changed while BVALID was high");
+    if (cfg_rvalid && r_waiting) begin
+      check(cfg_rresp === r_held_resp && cfg_rdata === r_held_data, "RRESP or RDATA changed while RVALID was high");
+    end
+    if (r_waiting && !cfg_rvalid && ctl_reset_history == 3'b111) check(0, "RVALID dropped before its handshake");
+    if (b_waiting && !cfg_bvalid && ctl_reset_history == 3'b111) check(0, "BVALID dropped before its handshake");
+    b_waiting     <= cfg_bvalid && !cfg_bready;
+    r_waiting     <= cfg_rvalid && !cfg_rready;
+    b_held_resp   <= cfg_bresp;
+    r_held_resp   <= cfg_rresp;
+    r_held_data   <= cfg_rdata;
+    last_ctl_edge <= $time;
+  end
+
   // Step to the middle of the clk cycle after the next ctl_clk edge, where the samples are settled and the
   // master drives its next values
   task automatic ctl_step();
@@ -204,12 +258,22 @@ module mee_regs_tb;
   // the same reset would.
   bit abort = 0;
   bit abort_sampled = 0;
+  bit expect_okay = 1;
+
+  // Response and timing of the last transfer on each side
+  logic [1:0] write_resp;
+  time        write_accept_time;
+  time        write_data_time;
+  time        write_response_time;
+  logic [1:0] read_resp;
+  time        read_accept_time;
+  time        read_response_time;
 
   always @(posedge ctl_clk) abort_sampled <= abort;
   bit bready_always = 0;
 
   task automatic cfg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output bit completed, input bit immediate = 0);
+                           output bit completed, input bit immediate = 0, input int data_delay = -1);
     bit aw_done;
     bit w_done;
     int aw_wait;
@@ -218,8 +282,11 @@ module mee_regs_tb;
     aw_done   = 0;
     w_done    = 0;
     completed = 0;
+    write_resp        = 'x;
+    write_accept_time = 0;
     aw_wait   = immediate ? 0 : $urandom_range(2);
     w_wait    = immediate ? 0 : $urandom_range(2);
+    if (data_delay >= 0) w_wait = data_delay;
     cycles    = 0;
     if (!immediate) ctl_step();
     while (!completed && !(abort && abort_sampled) && cycles < 400) begin
@@ -233,12 +300,19 @@ module mee_regs_tb;
       cycles++;
       if (aw_wait > 0) aw_wait--;
       if (w_wait > 0) w_wait--;
+      if ((aw_handshake || w_handshake) && !aw_done && !w_done) write_accept_time = $time - CLK_HALF;
       if (aw_handshake) aw_done = 1;
-      if (w_handshake) w_done = 1;
+      if (w_handshake) begin
+        w_done          = 1;
+        write_data_time = $time - CLK_HALF;
+      end
       if (b_handshake) begin
         check(aw_done && w_done, "B before AW and W");
-        check(bresp_sampled == 2'b00, "BRESP not OKAY");
-        completed = 1;
+        if (expect_okay) check(bresp_sampled == 2'b00, "BRESP not OKAY");
+        check(bresp_sampled == 2'b00 || bresp_sampled == 2'b10, "BRESP neither OKAY nor SLVERR");
+        write_resp          = bresp_sampled;
+        write_response_time = b_presented_time;
+        completed           = 1;
       end
     end
     cfg_awvalid = 1'b0;
@@ -255,6 +329,7 @@ module mee_regs_tb;
     ar_done   = 0;
     completed = 0;
     data      = 'x;
+    read_resp = 'x;
     ar_wait   = immediate ? 0 : $urandom_range(1);
     cycles    = 0;
     if (!immediate) ctl_step();
@@ -265,12 +340,19 @@ module mee_regs_tb;
       ctl_step();
       cycles++;
       if (ar_wait > 0) ar_wait--;
-      if (ar_handshake) ar_done = 1;
+      if (ar_handshake) begin
+        ar_done          = 1;
+        read_accept_time = $time - CLK_HALF;
+      end
       if (r_handshake) begin
         check(ar_done, "R before AR");
-        check(rresp_sampled == 2'b00, "RRESP not OKAY");
-        data      = r_sampled;
-        completed = 1;
+        if (expect_okay) check(rresp_sampled == 2'b00, "RRESP not OKAY");
+        check(rresp_sampled == 2'b00 || rresp_sampled == 2'b10, "RRESP neither OKAY nor SLVERR");
+        if (rresp_sampled != 2'b00) check(r_sampled == 32'h0, "RDATA not zero with SLVERR");
+        data               = r_sampled;
+        read_resp          = rresp_sampled;
+        read_response_time = r_presented_time;
+        completed          = 1;
       end
     end
     cfg_arvalid = 1'b0;
@@ -372,20 +454,20 @@ module mee_regs_tb;
   end
 
   // Check the reset windows of the cfg_ outputs at every ctl_clk edge
-  logic [2:0] ctl_reset_history = 3'b111;
-  logic       core_reset_history = 1'b1;
+  logic       readys_active;
   logic       outputs_active;
 
-  assign outputs_active = cfg_awready | cfg_wready | cfg_arready | cfg_bvalid | cfg_rvalid;
+  assign readys_active  = cfg_awready | cfg_wready | cfg_arready;
+  assign outputs_active = readys_active | cfg_bvalid | cfg_rvalid;
 
   always @(posedge ctl_clk) begin
     if (ctl_reset_history != 3'b111) check(!outputs_active, "cfg_ ready or valid high in control reset");
-    if (core_reset_history == 1'b0) check(!outputs_active, "cfg_ ready or valid high in core reset");
+    if (core_reset_history == 1'b0) check(!readys_active, "cfg_ ready high in core reset");
     ctl_reset_history  <= {ctl_reset_history[1:0], ctl_rst_n};
     core_reset_history <= rst_n;
   end
 
-  // Measure how many clk cycles after core_rst_n is first sampled low the cfg_ outputs are still active
+  // Measure how many clk cycles after core_rst_n is first sampled low the cfg_ readys are still high
   int core_reset_age = 0;
   int worst_core_low = 0;
 
@@ -394,11 +476,12 @@ module mee_regs_tb;
   end
 
   always @(negedge clk) begin
-    if (core_reset_age > 0 && outputs_active && core_reset_age > worst_core_low) worst_core_low = core_reset_age;
+    if (core_reset_age > 0 && readys_active && core_reset_age > worst_core_low) worst_core_low = core_reset_age;
   end
 
   // Hold a reset for a number of ctl_clk cycles
   time release_sample;
+  time core_low_sample;
 
   task automatic pulse_ctl_reset(input int delay, input int length);
     repeat (delay) @(posedge ctl_clk);
@@ -416,23 +499,44 @@ module mee_regs_tb;
     repeat (delay) @(posedge clk);
     @(negedge clk);
     core_rst_n = 1'b0;
-    abort = 1;
-    repeat (length) @(posedge clk);
+    @(posedge clk);
+    core_low_sample = $time;
+    repeat (length - 1) @(posedge clk);
     @(negedge clk);
     core_rst_n = 1'b1;
     @(posedge clk);
     release_sample = $time;
   endtask
 
-  // Wait for the port after a reset and check how many clk cycles after the release sample the readys rise
-  task automatic port_recovery(input string name, input int limit, input bit write_channels = 1);
+  // Wait for the port after a reset and check how many clk cycles after the release sample the readys rise. A
+  // transfer cut off by a control reset must not be answered afterwards.
+  task automatic port_recovery(input string name, input int limit, input bit read_channel = 1,
+                               input bit write_channels = 1, input bit silent = 1);
     int cycles;
     abort = 0;
     do begin
       @(negedge clk);
       cycles = int'(($time - CLK_HALF - release_sample) / (2 * CLK_HALF));
-    end while (!(cfg_arready && (!write_channels || cfg_awready && cfg_wready)) && cycles < 80);
+      if (silent) check(!cfg_bvalid && !cfg_rvalid, $sformatf("%s: response after the reset", name));
+    end while (!((!read_channel || cfg_arready) && (!write_channels || cfg_awready && cfg_wready)) && cycles < 80);
     check(cycles <= limit, $sformatf("%s: readys high %0d clk cycles after release", name, cycles));
+  endtask
+
+  // Expected response of a transfer during a core reset. A response already presented when core_rst_n is first
+  // sampled low keeps its payload, and one that starts after a reset has ended is served normally.
+  function automatic bit expect_slverr(input time accept_time, input time response_time);
+    return accept_time < release_sample && response_time > core_low_sample;
+  endfunction
+
+  // Compare the core outputs in the first cycle of the last B response with the model
+  task automatic check_at_response(input string name);
+    check(b_control == model_control, $sformatf("%s: CONTROL not written at its B response", name));
+    check(b_irq_enable == model_irq_enable, $sformatf("%s: IRQ_ENABLE not written at its B response", name));
+    for (int r = 0; r < 8; r++) begin
+      check(b_region_base[28*r +: 28] == model_base[r] && b_region_meta[28*r +: 28] == model_meta[r]
+            && b_region_levels[3*r +: 3] == model_levels[r] && b_region_valid[r] == model_valid[r],
+            $sformatf("%s: region %0d not written at its B response", name, r));
+    end
   endtask
 
   task automatic settle();
@@ -479,6 +583,7 @@ module mee_regs_tb;
         else strobe = 4'($urandom);
         write_register(rw_addresses[i], value, strobe);
         model_write(rw_addresses[i], value, strobe);
+        check_at_response($sformatf("write to 0x%03h", rw_addresses[i]));
       end
       for (int i = 0; i < 42; i++) expect_register(rw_addresses[i], model_read(rw_addresses[i]));
       check_outputs();
@@ -534,25 +639,35 @@ module mee_regs_tb;
       settle();
       check(!kw_valid, "KEY_CONTROL with WRITE strobe low started a key write");
       key_stall = 1;
-      write_register(12'h01c, 32'h8000_0005);
-      settle();
-      check(kw_valid && kw_id == 6'd5 && kw_data == key, "kw_ valid, ID or data");
       fork
         begin
-          cfg_read(12'h044, data, completed);
-          check(key_writes == 1, "read served before the key store took the key");
-          check(data == 32'h0000_0020, "KEY_VALID_LO after key write");
+          write_register(12'h01c, 32'h8000_0005);
+          check(b_key_writes == 1, "KEY_CONTROL B response before the key store took the key");
         end
         begin
-          repeat (40) @(posedge clk);
-          check(kw_valid && kw_data == key, "kw_valid dropped or kw_data moved before kw_ready");
-          key_stall = 0;
+          wait (kw_valid);
+          settle();
+          check(kw_valid && kw_id == 6'd5 && kw_data == key, "kw_ ID or data");
+          fork
+            begin
+              cfg_read(12'h044, data, completed);
+              check(key_writes == 1, "read served before the key store took the key");
+              check(data == 32'h0000_0020, "KEY_VALID_LO after key write");
+            end
+            begin
+              repeat (40) @(posedge clk);
+              check(kw_valid && kw_data == key, "kw_valid dropped or kw_data moved before kw_ready");
+              check(key_writes == 0 && !cfg_bvalid, "B response while the key store is stalled");
+              key_stall = 0;
+            end
+          join
         end
       join
       check(key_store[5] == key, "key store contents");
       key[63:32] = $urandom;
       write_register(12'h024, key[63:32]);
       write_register(12'h01c, 32'h8000_0028);
+      check(b_key_writes == 2, "second KEY_CONTROL B response before the key store took the key");
       expect_register(12'h048, 32'h0000_0100);
       check(key_store[40] == key && key_writes == 2, "second key");
     end
@@ -579,10 +694,7 @@ module mee_regs_tb;
     #1;
     check(region_ready == 8'h84 && init_seen_region == 3'd7, "START with the region byte masked");
     write_register(12'h040, 32'h8000_0002);
-    wait (init_valid);
-    @(posedge clk);
-    #1;
-    check(region_ready == 8'h80, "START clears READY of the region");
+    check(b_region_ready == 8'h80 && b_init_busy, "START clears READY of the region");
     wait (init_done);
     @(posedge clk);
     #1;
@@ -713,12 +825,41 @@ module mee_regs_tb;
     expect_register(12'h010, 32'h5a);
   endtask
 
+  task automatic test_write_effect();
+    $display("regs: write effect visible at its B response");
+    write_register(12'h004, 32'h1);
+    model_control = 2'b01;
+    check_at_response("CONTROL.ENABLE set");
+    write_register(12'h004, 32'h0);
+    model_control = 2'b00;
+    check_at_response("CONTROL.ENABLE cleared");
+    write_register(12'h004, 32'h2);
+    model_control = 2'b10;
+    check_at_response("CONTROL.QUIESCE set");
+    write_register(12'h004, model_read(12'h004) | 32'h1);
+    model_control = 2'b11;
+    check_at_response("CONTROL.ENABLE set under QUIESCE");
+    write_register(12'h150, model_read(12'h150) ^ 32'h100);
+    model_valid[2] = ~model_valid[2];
+    check_at_response("CONFIG.VALID of region 2");
+    check(b_region_ready == 8'h00, "READY set at the B response of a CONFIG write");
+    write_register(12'h040, 32'h8000_0003);
+    check(b_init_busy, "initialisation not started at the B response of INIT_CONTROL");
+    wait (init_done);
+    settle();
+    write_register(12'h00c, 32'h40);
+  endtask
+
   task automatic test_control_reset_write();
-    int writes_done;
+    int answered;
+    int cut_performed;
+    int cut_dropped;
     $display("regs: control reset in each cycle of a write");
-    writes_done = 0;
+    answered      = 0;
+    cut_performed = 0;
+    cut_dropped   = 0;
     bready_always = 1;
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 14; offset++) begin
       before_value = model_irq_enable;
       new_value    = 8'($urandom);
       if (new_value == before_value) new_value = ~new_value;
@@ -732,20 +873,33 @@ module mee_regs_tb;
         end
       join
       port_recovery("control reset", 6);
+      cfg_read(12'h010, data, completed);
       if (b_seen) begin
+        check(data == {24'b0, new_value}, "write answered before a control reset is missing");
         model_irq_enable = new_value;
-        writes_done++;
+        check_at_response("write answered before a control reset");
+        answered++;
+      end else begin
+        check(data == {24'b0, before_value} || data == {24'b0, new_value},
+              $sformatf("write cut off by a control reset left IRQ_ENABLE at 0x%02h", data[7:0]));
+        if (data == {24'b0, new_value}) cut_performed++;
+        else cut_dropped++;
+        model_irq_enable = data[7:0];
       end
-      expect_register(12'h010, {24'b0, model_irq_enable});
       expect_register(12'h004, model_read(12'h004));
+      check_outputs();
     end
     bready_always = 0;
-    $display("regs: %0d of 12 writes had their B response before the reset", writes_done);
+    $display("regs: control reset write: %0d answered, %0d cut off and performed, %0d cut off and dropped",
+             answered, cut_performed, cut_dropped);
+    check(answered > 0 && cut_performed > 0 && cut_dropped > 0, "control reset write cases not all reached");
   endtask
 
   task automatic test_control_reset_read();
+    int answered;
     $display("regs: control reset in each cycle of a read");
-    for (int offset = 0; offset < 10; offset++) begin
+    answered = 0;
+    for (int offset = 0; offset < 12; offset++) begin
       fork
         begin
           cfg_read(12'h100, data, completed);
@@ -754,57 +908,192 @@ module mee_regs_tb;
           pulse_ctl_reset(offset, 4);
         end
       join
-      if (completed) check(data == model_read(12'h100), "read cut by control reset returned wrong data");
+      if (completed) begin
+        check(data == model_read(12'h100), "read cut by control reset returned wrong data");
+        answered++;
+      end
       port_recovery("control reset", 6);
       for (int i = 0; i < 7; i++) expect_register(rw_addresses[i], model_read(rw_addresses[i]));
     end
+    $display("regs: control reset read: %0d of 12 answered", answered);
+    check(answered > 0 && answered < 12, "control reset read cases not all reached");
   endtask
 
   task automatic test_control_reset_key_wait();
     $display("regs: control reset while a key write waits");
     key_stall = 1;
-    write_register(12'h01c, 32'h8000_0011);
+    fork
+      begin
+        cfg_write(12'h01c, 32'h8000_0011, 4'hf, b_seen);
+      end
+      begin
+        wait (kw_valid);
+        pulse_ctl_reset(1, 4);
+      end
+    join
+    check(!b_seen, "key write answered while the key store was stalled");
+    port_recovery("control reset", 6);
     fork
       begin
         cfg_read(12'h044, data, completed);
+        check(key_writes == 3, "read served before the key store took the key");
       end
       begin
-        pulse_ctl_reset(3, 4);
+        repeat (20) @(posedge clk);
+        check(kw_valid, "key write lost by control reset");
+        key_stall = 0;
       end
     join
-    check(!completed, "read finished while the key store was stalled");
-    port_recovery("control reset", 6, 0);
-    repeat (10) @(posedge clk);
-    check(kw_valid, "key write lost by control reset");
-    key_stall = 0;
-    expect_register(12'h044, 32'h0002_0020);
+    check(data == 32'h0002_0020, "KEY_VALID_LO after a key write cut off by a control reset");
+  endtask
+
+  task automatic check_core_after_reset();
+    expect_register(12'h008, 32'h1);
+    expect_register(12'h044, 32'h0);
+    check(region_ready == 0 && region_root == 0 && !kw_valid && !init_valid, "core outputs after core reset");
   endtask
 
   task automatic test_core_reset_write();
+    int slverr_count;
+    int okay_count;
+    int split_count;
+    bit slverr;
     $display("regs: core reset in each cycle of a write");
+    slverr_count = 0;
+    okay_count   = 0;
+    split_count  = 0;
+    expect_okay  = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        begin
+          cfg_write(12'h010, 32'h33, 4'hf, b_seen, 0, offset < 20 ? -1 : 14);
+        end
+        begin
+          pulse_core_reset(offset < 20 ? offset : 2 * offset - 32, 8);
+          port_recovery("core reset", 4, 1, 0, 0);
+        end
+      join
+      check(b_seen, "write not answered across a core reset");
+      slverr = expect_slverr(write_accept_time, write_response_time);
+      check(write_resp == (slverr ? 2'b10 : 2'b00),
+            $sformatf("write across a core reset (offset %0d): BRESP %0d", offset, write_resp));
+      if (write_resp == 2'b10) slverr_count++;
+      else okay_count++;
+      if (write_accept_time < core_low_sample && write_data_time > release_sample) split_count++;
+      model_reset();
+      if (write_resp == 2'b00 && write_accept_time >= release_sample) model_irq_enable = 8'h33;
+      expect_register(12'h010, {24'b0, model_irq_enable});
+      check_core_after_reset();
+      write_register(12'h010, 32'h21);
+      model_irq_enable = 8'h21;
+    end
+    expect_okay = 1;
+    $display("regs: core reset write: %0d SLVERR, %0d OKAY, %0d with W after the reset", slverr_count, okay_count,
+             split_count);
+    check(slverr_count > 0 && okay_count > 0 && split_count > 0, "core reset write cases not all reached");
+    check(worst_core_low <= 2, $sformatf("cfg_ readys high %0d clk cycles after core_rst_n", worst_core_low));
+  endtask
+
+  task automatic test_core_reset_read();
+    int slverr_count;
+    int okay_count;
+    bit slverr;
+    $display("regs: core reset in each cycle of a read");
+    slverr_count = 0;
+    okay_count   = 0;
+    expect_okay  = 0;
     for (int offset = 0; offset < 16; offset++) begin
       fork
         begin
-          cfg_write(12'h010, 32'h33, 4'hf, b_seen);
+          cfg_read(12'h010, data, completed);
+        end
+        begin
+          pulse_core_reset(offset, 8);
+          port_recovery("core reset", 4, 0, 1, 0);
+        end
+      join
+      check(completed, "read not answered across a core reset");
+      slverr = expect_slverr(read_accept_time, read_response_time);
+      check(read_resp == (slverr ? 2'b10 : 2'b00),
+            $sformatf("read across a core reset (offset %0d): RRESP %0d", offset, read_resp));
+      if (read_resp == 2'b00) begin
+        check(data == (read_accept_time >= release_sample ? 32'h0 : 32'h21),
+              $sformatf("read across a core reset (offset %0d) returned 0x%08h", offset, data));
+        okay_count++;
+      end else begin
+        slverr_count++;
+      end
+      model_reset();
+      expect_register(12'h010, 32'h0);
+      check_core_after_reset();
+      write_register(12'h010, 32'h21);
+      model_irq_enable = 8'h21;
+    end
+    expect_okay = 1;
+    $display("regs: core reset read: %0d SLVERR, %0d OKAY", slverr_count, okay_count);
+    check(slverr_count > 0 && okay_count > 0, "core reset read cases not all reached");
+  endtask
+
+  task automatic test_core_reset_both_channels();
+    bit read_done;
+    bit slverr;
+    $display("regs: core reset with a read and a write held");
+    expect_okay = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        begin
+          cfg_read(12'h010, data, read_done);
+        end
+        begin
+          cfg_write(12'h004, 32'h3, 4'hf, b_seen);
         end
         begin
           pulse_core_reset(offset, 8);
         end
       join
+      check(read_done && b_seen, "read or write not answered across a core reset");
+      slverr = expect_slverr(read_accept_time, read_response_time);
+      check(read_resp == (slverr ? 2'b10 : 2'b00), $sformatf("read beside a write (offset %0d): RRESP", offset));
+      if (read_resp == 2'b00) check(data == (read_accept_time >= release_sample ? 32'h0 : 32'h21), "read data");
+      slverr = expect_slverr(write_accept_time, write_response_time);
+      check(write_resp == (slverr ? 2'b10 : 2'b00), $sformatf("write beside a read (offset %0d): BRESP", offset));
       model_reset();
-      port_recovery("core reset", 4);
+      if (write_resp == 2'b00 && write_accept_time >= release_sample) model_control = 2'b11;
+      expect_register(12'h004, model_read(12'h004));
       expect_register(12'h010, 32'h0);
-      expect_register(12'h008, 32'h1);
-      expect_register(12'h044, 32'h0);
-      check(region_ready == 0 && region_root == 0 && !kw_valid && !init_valid, "core outputs after core reset");
+      write_register(12'h004, 32'h0);
+      model_control = 2'b00;
       write_register(12'h010, 32'h21);
       model_irq_enable = 8'h21;
     end
-    check(worst_core_low <= 4, $sformatf("cfg_ outputs low %0d clk cycles after core_rst_n", worst_core_low));
+    expect_okay = 1;
+  endtask
+
+  task automatic test_core_reset_key_wait();
+    $display("regs: core reset while a key write waits");
+    key_stall   = 1;
+    expect_okay = 0;
+    fork
+      begin
+        cfg_write(12'h01c, 32'h8000_0012, 4'hf, b_seen);
+      end
+      begin
+        wait (kw_valid);
+        pulse_core_reset(2, 8);
+      end
+    join
+    expect_okay = 1;
+    key_stall   = 0;
+    check(b_seen && write_resp == 2'b10, "key write cut by a core reset not answered with SLVERR");
+    settle();
+    check(!kw_valid && key_valid == 0, "key write survived a core reset");
+    model_reset();
+    expect_register(12'h044, 32'h0);
   endtask
 
   task automatic test_both_resets();
     $display("regs: both resets together");
+    expect_okay = 0;
     for (int offset = 0; offset < 8; offset++) begin
       fork
         begin
@@ -822,6 +1111,7 @@ module mee_regs_tb;
       expect_register(12'h004, 32'h0);
       expect_register(12'h010, 32'h0);
     end
+    expect_okay = 1;
   endtask
 
   task automatic test_first_access();
@@ -904,10 +1194,14 @@ module mee_regs_tb;
     test_root_counters();
     test_counters();
     test_read_and_write();
+    test_write_effect();
     test_control_reset_write();
     test_control_reset_read();
     test_control_reset_key_wait();
     test_core_reset_write();
+    test_core_reset_read();
+    test_core_reset_both_channels();
+    test_core_reset_key_wait();
     test_both_resets();
     test_first_access();
     $display("regs: worst core reset entry %0d clk cycles after core_rst_n is sampled low", worst_core_low);

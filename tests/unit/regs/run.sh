@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/h_regs"
+build="${BUILD_DIR:-$root/build/h_regs}"
 rtl="$root/rtl/mee_regs.sv $root/rtl/mee_reset_pipe.sv"
 bench="$root/tests/unit/regs/mee_regs_tb.sv"
 mkdir -p "$build"
