@@ -136,7 +136,7 @@ module mee #(
   logic nr_valid;
   logic [5:0] nr_entry;
   logic [1:0] nr_beat;
-  logic nr_grant;
+  logic nr_ack;
   logic [127:0] nr_data;
   logic [63:0] resp_done;
   logic [63:0] resp_slverr;
@@ -292,6 +292,9 @@ module mee #(
   logic [39:0] rq_mac;
   logic rq_skip;
   logic [63:0] r_entry_ok;
+  logic rq_hold;
+  logic ar_sent_valid;
+  logic [5:0] ar_sent_entry;
   logic r_valid;
   logic r_mac;
   logic [5:0] r_entry;
@@ -373,7 +376,7 @@ module mee #(
     .nr_valid (nr_valid),
     .nr_entry (nr_entry),
     .nr_beat (nr_beat),
-    .nr_grant (nr_grant),
+    .nr_ack (nr_ack),
     .nr_data (nr_data),
     .resp_done (resp_done),
     .resp_slverr (resp_slverr),
@@ -667,7 +670,7 @@ module mee #(
     .nr_valid (nr_valid),
     .nr_entry (nr_entry),
     .nr_beat (nr_beat),
-    .nr_grant (nr_grant),
+    .nr_ack (nr_ack),
     .nr_data (nr_data),
     .resp_done (resp_done),
     .resp_slverr (resp_slverr),
@@ -683,6 +686,9 @@ module mee #(
     .rq_mac (rq_mac),
     .rq_skip (rq_skip),
     .r_entry_ok (r_entry_ok),
+    .rq_hold (rq_hold),
+    .ar_sent_valid (ar_sent_valid),
+    .ar_sent_entry (ar_sent_entry),
     .r_valid (r_valid),
     .r_mac (r_mac),
     .r_entry (r_entry),
@@ -759,6 +765,9 @@ module mee #(
     .rq_mac (rq_mac),
     .rq_skip (rq_skip),
     .rq_release (rq_release),
+    .rq_hold (rq_hold),
+    .ar_sent_valid (ar_sent_valid),
+    .ar_sent_entry (ar_sent_entry),
     .r_entry_ok (r_entry_ok),
     .r_valid (r_valid),
     .r_mac (r_mac),
