@@ -172,8 +172,10 @@ Beat *j* carries bytes 16\ *j* to 16\ *j*\ +15 of the line, byte 0 in ``wdata[7:
    * - the line has never been written since its region was initialised
      - OKAY, zero data, no ``d2d_`` traffic
      - written normally
-   * - the line's MAC, stored key ID or counter check fails, or ``d2d_`` returns an error for the line, its MAC or
-       the metadata it needs
+   * - a counter record that the request needs fails its check, or ``d2d_`` returns an error while it is fetched
+     - SLVERR, zero data, ``IRQ_STATUS.FILL_FAIL``
+     - SLVERR, ``IRQ_STATUS.FILL_FAIL``
+   * - the line's MAC or stored key ID check fails, or ``d2d_`` returns an error for the line or its MAC
      - SLVERR, zero data, ``IRQ_STATUS.READ_FAIL``
      - ``d2d_`` error on the line or its MAC: SLVERR, ``IRQ_STATUS.WRITE_ERROR``
    * - normal

@@ -269,14 +269,20 @@ Pending buffer
      - keystream, then plaintext (read); plaintext, then ciphertext (write)
    * - header word, 1 ``mee_regfile_64x64``
      - pad, XORed with the stored tag and the hash (read); pad, then tag (write)
-   * - header fields, 1 ``mee_regfile_64x64``
-     - AXI ID, key ID, kind, burst length
+   * - hash key, 1 ``mee_regfile_64x64``
+     - the hash key of the entry's key, kept from the keystream to the R beats
    * - flops
-     - line address for the match, state bits
+     - line address for the match, key ID, kind and state bits; the AXI ID and burst length are held in the NoC slave
 
-AES results are written one cycle after they leave the round units. A write entry's result is a read-modify-write of
-the data pair: the pair's read port is taken in the result's cycle and its write port in the next. Other readers of a
-pair (R beats, NoC R data, d2d W data) yield to it.
+A read entry's AES results are written into the register file in the cycle in which they leave the round units. A write
+entry's result is a read-modify-write of the data pair: the pair's read port is taken in the result's cycle and its
+write port in the next, and a holding register in each pair resolves a clash with another block's write. Other readers
+of a pair (R beats, NoC R data, d2d W data) yield to it. The buffer relies on two properties of the AES core: the blocks
+of one phase have distinct block numbers, and results reach a pair in at most two consecutive cycles of a batch.
+
+The d2d master holds a read line's AR back while an earlier read that has been sent still lacks its keystream, because
+memory may return bursts in any order and an R burst that cannot be accepted blocks the R channel. This adds nothing on
+an idle engine. The NoC slave accepts at most 8 reads and 16 writes in flight.
 
 Hash
 ----
@@ -530,10 +536,10 @@ Memories
      - ``fakeregfile_64x64``
      - 8
      - 64 entries of 512 bits
-   * - pending header
+   * - pending header and hash key
      - ``fakeregfile_64x64``
      - 2
-     - header word and header fields
+     - header word and hash key
 
 Every macro sits behind a wrapper. The macros read synchronously: the address and enable are sampled at the clock edge
 and the data is valid 218 ps later, in the cycle after a read access only, so a unit registers the data that it needs in
