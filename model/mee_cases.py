@@ -156,6 +156,7 @@ def case_basic():
     bench.read(address, 2)
     bench.drain()
 
+    # Queue writes to one page behind reads so that they dispatch back to back (no_forwarding)
     bench.step("writes to one page queued behind reads")
     page = [line_address(BASE0, 1, line) for line in range(64)]
     other = [line_address(BASE0, 8, line) for line in range(64)]
@@ -179,9 +180,9 @@ def case_basic():
     bench.step("high key IDs")
     bench.write_key(40)
     bench.write_key(63)
-    bench.check_key_valid()
-    bench.write(page[2], 40)
     bench.write(page[3], 63)
+    bench.write(page[2], 40)
+    bench.check_key_valid()
     bench.drain()
     bench.read(page[2], 40)
     bench.read(page[3], 63)
@@ -215,7 +216,7 @@ def case_basic():
     bench.check_irq_status()
 
     bench.step("quiesce holds new requests")
-    bench.enable(quiesce=True)
+    bench.enable(quiesce=True, read_back=False)
     bench.read(address, 2)
     s.wait(200)
     s.outstanding(1)
@@ -229,15 +230,15 @@ def case_basic():
     bench.read(address, 2)
     bench.write(address, 2)
     bench.drain()
-    bench.enable()
+    bench.enable(read_back=False)
     bench.read(address, 2)
     bench.drain()
 
     bench.step("region register write clears ready")
     s.cfg_write(region_register(0, BASE_LO), BASE0 & 0xFFFFF000)
     bench.engine.regions[0].ready = False
-    s.cfg_read(region_register(0, CONFIG), 0x102, 0x307)
     bench.read(address, 2)
+    s.cfg_read(region_register(0, CONFIG), 0x102, 0x307)
     bench.drain()
     bench.initialise(0)
     bench.check_irq_status()
@@ -249,7 +250,94 @@ def case_basic():
     bench.read(address, 3)
     bench.drain()
     bench.check_line(address)
+
+    forwarding(bench)
     return bench
+
+
+class ZeroLines:
+    """Reads of unwritten lines in cached pages, which keep dispatch busy without d2d traffic"""
+
+    def __init__(self, bench, addresses, key_id):
+        self.bench = bench
+        self.addresses = [a for a in addresses if zero_line(bench.engine, a)]
+        self.key_id = key_id
+        self.next = 0
+
+    def reads(self, count, hold=None):
+        for _ in range(count):
+            self.bench.read(self.addresses[self.next % len(self.addresses)], self.key_id, hold=hold)
+            self.next += 1
+
+
+def zero_line(engine, address):
+    number = engine.region_of(address)
+    major, minors = engine.page(number, address)
+    return minors[(address >> 6) & 0x3F] == 0
+
+
+def forwarding(bench):
+    """Store-buffer cases found by the counter pipeline model, on pages of region 0 that are cached first"""
+    s = bench.script
+    stream_pages = range(48, 56)
+    bench.step("cache the pages for the forwarding cases")
+    for page in list(stream_pages) + [40, 41, 42, 43, 44]:
+        bench.read(line_address(BASE0, page, 63), 1)
+    bench.drain()
+    stream = ZeroLines(bench, [line_address(BASE0, page, line) for line in range(63) for page in stream_pages], 1)
+
+    # Read a line inside a read stream that keeps its increment in the store buffer (minor_check_unmerged)
+    bench.step("read behind an increment that has not drained")
+    s.noc_mode(ar_gap=1)
+    for line in (0, 1, 40):
+        target = line_address(BASE0, 40, line)
+        bench.write(target, 1)
+        stream.reads(4)
+        bench.read(target, 1, flags=F_AFTER)
+        stream.reads(70)
+        bench.drain()
+    s.noc_mode()
+
+    # Dispatch two writes to one half 1 to 8 cycles apart (drain_under_cycle_1, no_forwarding)
+    # Writes reach dispatch 8 cycles apart, so a burst of up to seven reads right after the first one's last
+    # beat holds it back by as many cycles.
+    bench.step("two writes to one half at each spacing")
+    spacings = [(reads, delay) for reads in range(8) for delay in range(2)]
+    for pair, (reads, delay) in enumerate(spacings):
+        first = line_address(BASE0, 41, 2 * pair)
+        second = first + 64
+        bench.write(first, 2)
+        stream.reads(reads, hold=(1, delay))
+        bench.write(second, 2)
+        bench.drain()
+        bench.read(first, 2)
+        bench.read(second, 2)
+        bench.drain()
+        bench.write(first, 2)
+        bench.drain()
+        bench.read(first, 2)
+        bench.drain()
+
+    # Queue writes to six halves behind a read burst so that they dispatch in consecutive cycles (store_full_stall)
+    # The NoC port takes no fifth AW while four writes wait behind reads, so only the first four are stacked.
+    bench.step("writes to six halves in consecutive cycles")
+    pages = (42, 43, 44)
+    for row, burst in enumerate((26, 28, 30)):
+        lines = [line_address(BASE0, page, line) for page in pages for line in (row, 32 + row)]
+        for address in lines:
+            bench.write(address, 3)
+        stream.reads(burst, hold=(1, 0))
+        bench.drain()
+        for address in lines:
+            bench.read(address, 3)
+        bench.drain()
+    for page in pages:
+        for line in range(3):
+            bench.read(line_address(BASE0, page, line), 3)
+            bench.read(line_address(BASE0, page, 32 + line), 3)
+    bench.drain()
+    bench.check_line(line_address(BASE0, 42, 0))
+    bench.check_line(line_address(BASE0, 44, 34))
 
 
 def case_latency():
@@ -658,6 +746,33 @@ def case_page():
     bench.check_irq_status()
     bench.check_line(page[hot])
     bench.check_line(page[21])
+
+    # Overflow a line while reads of other lines of its page wait on slow memory (reencrypt_ignores_page)
+    bench.step("write at minor 127 with reads of the page in flight")
+    second_hot = 30
+    minor = engine.page(0, page[second_hot])[1][second_hot]
+    for count in range(127 - minor):
+        bench.write(page[second_hot], keys[second_hot])
+    bench.drain()
+    bench.check_irq_status()
+    s.mem_mode(reorder=True, read=(40, 60), write=(1, 6))
+    in_flight = (0, 3, 6, 15, 33, 63)
+    for line in in_flight:
+        bench.read(page[line], keys[line])
+    bench.write(page[second_hot], keys[second_hot])
+    for line in in_flight:
+        bench.read(page[line], keys[line])
+    bench.drain()
+    s.irq(1)
+    s.cfg_read(OVERFLOW_PAGE, (page[0] >> 12) & 0xFFFFFFF)
+    bench.check_irq_status()
+    s.irq(0)
+    s.mem_mode(reorder=True, read=(1, 6), write=(1, 6))
+    for line in range(64):
+        bench.read(page[line], keys.get(line, 1))
+    bench.drain()
+    bench.check_irq_status()
+    bench.check_line(page[second_hot])
     return bench
 
 
@@ -674,6 +789,7 @@ def case_node():
     child_lines = [line_address(BASE0, child, line) for line in range(64)]
     record = engine.regions[0].record_address(0, child)
 
+    # Replay the record of a first write-back after a second one (writeback_keeps_parent)
     bench.step("replayed counter record")
     spare_line = line_address(BASE0, spare, 0)
     bench.write(spare_line, 1)
@@ -697,6 +813,7 @@ def case_node():
     bench.drain()
     bench.check_irq_status()
 
+    # Wrap one node minor with dirty evictions, then replay a saved record (node_minor_wraps)
     bench.step("128 write-backs of one child")
     for count in range(1, 129):
         bench.write(child_lines[count % 64], 1 + count % 4)
@@ -757,6 +874,7 @@ def case_evict():
         bench.read(line_address(BASE0, page, page), 1 + page % 4)
     bench.drain()
 
+    # Check hits behind a miss in order (squash_failed_only)
     bench.step("a miss with ARID 5 ahead of 64 hits with ARID 5")
     hot = [line_address(BASE0, 7, line) for line in range(64)]
     for address in hot:
@@ -783,6 +901,7 @@ def case_evict():
     avoid = {21, 43} | {a for a, b in chain} | {b ^ 21 for a, b in chain} | {11, 20 ^ 21, 12, 24 ^ 21}
     distractors = Distractors(bench, avoid=avoid)
 
+    # Refetch a dirty block while its write-back waits for a slow B (walker_skips_b, write_keeps_clean)
     bench.step("eviction and immediate refetch of a dirty block")
     victim_set, victim_t = 11, 20
     victim = BASE1 + 256 * KB * victim_t + 4 * KB * victim_set
@@ -844,6 +963,53 @@ def case_evict():
     keys = mixed_traffic(bench, lines, 300, (1, 2, 3, 4))
     for address in lines:
         bench.read(address, keys.get(address, 1))
+    bench.drain()
+    s.noc_mode()
+    s.mem_mode(reorder=True, read=(1, 6), write=(30, 60))
+
+    # Read a line as soon as the B of its write arrives, while memory holds the data until its own B
+    # (retire_on_last_w)
+    bench.step("read at once after the B of a write")
+    page = [line_address(BASE0, 20, line) for line in range(8)]
+    for address in page:
+        bench.write(address, 1)
+        bench.read(address, 1, flags=F_AFTER)
+    bench.drain()
+
+    # Read a line right behind a write to it, with slow B responses (no_hazard)
+    bench.step("read at once after a write to the same line")
+    other = [line_address(BASE0, 22, line) for line in range(8)]
+    for address in other:
+        bench.write(address, 1)
+    bench.drain()
+    for address in page + other:
+        old = engine.read(address, 1)[1]
+        bench.write(address, 1)
+        bench.read_either(address, 1, old)
+    bench.drain()
+
+    # Miss in a set right after writes to every block cached there (walker_ignores_store)
+    bench.step("miss right after writes to every way of a set")
+    target_set = 50
+    parents = [t for t in range(64) if (t ^ 21) not in avoid and (t ^ 21) != target_set]
+    ways = [BASE1 + 256 * KB * t + 4 * KB * target_set for t in parents[:4]]
+    misses = [BASE1 + 256 * KB * t + 4 * KB * target_set for t in parents[4:9]]
+    for address in ways:
+        bench.read(address + 64 * 63, 2)
+    bench.drain()
+    zero = ZeroLines(bench, [line_address(BASE0, page_number, line) for page_number in (56, 57, 58, 59)
+                             for line in range(64)], 1)
+    for round_number, delay in enumerate((5, 7, 9, 11, 13)):
+        for address in ways:
+            bench.write(address + 64 * round_number, 2)
+        zero.reads(26, hold=(1, 0))
+        bench.read(misses[round_number] + 64 * 63, 2, hold=(4, delay))
+        bench.drain()
+    for address in ways:
+        for round_number in range(5):
+            bench.read(address + 64 * round_number, 2)
+    for address in misses:
+        bench.read(address + 64 * 63, 2)
     bench.drain()
     return bench
 
@@ -981,7 +1147,7 @@ def case_reset():
         s.reset(core=False, control=True, length=8, delay=delay)
         s.cfg_write(IRQ_ENABLE, value, may_cut=True)
         s.wait_reset()
-        s.cfg_read(IRQ_ENABLE, value, 0xFF, alternative=0x80)
+        s.cfg_read(IRQ_ENABLE, value, 0xFF, alternative=0x80, after_write=True)
         s.cfg_read(CONTROL, 1)
     for delay in range(0, 14, 2):
         s.reset(core=False, control=True, length=8, delay=delay)
@@ -996,7 +1162,7 @@ def case_reset():
         s.reset(core=True, control=False, length=8, delay=delay)
         s.cfg_write(IRQ_ENABLE, value)
         s.wait_reset()
-        s.cfg_read(IRQ_ENABLE, value, 0xFF, alternative=0)
+        s.cfg_read(IRQ_ENABLE, value, 0xFF, alternative=0, after_write=True)
         s.cfg_read(CONTROL, 0)
     bench.engine.core_reset()
     setup(bench)

@@ -21,6 +21,7 @@ OP_CFG_SAVE = 0x14
 OP_CFG_DELTA = 0x15
 OP_NOC_WRITE = 0x20
 OP_NOC_READ = 0x21
+OP_OLD_LINE = 0x22
 OP_MEM_FLIP = 0x30
 OP_MEM_SAVE = 0x31
 OP_MEM_RESTORE = 0x32
@@ -35,6 +36,14 @@ F_SHADOW = 1 << 0
 F_NO_D2D = 1 << 1
 F_ANY_RESP = 1 << 2
 F_ANY_DATA = 1 << 3
+F_HOLD = 1 << 4
+F_EITHER = 1 << 5
+F_AFTER = 1 << 6
+
+# Control read flags
+C_MAY_CUT = 1 << 0
+C_ALTERNATIVE = 1 << 1
+C_AFTER_WRITE = 1 << 2
 
 # Register offsets
 ID = 0x000
@@ -89,8 +98,8 @@ class Script:
     def outstanding(self, count):
         self.word(OP_OUTSTANDING, arg0=count)
 
-    def noc_mode(self, gaps=False, w_early=False, random_ready=False):
-        self.word(OP_NOC_MODE, arg0=int(gaps) | int(w_early) << 1 | int(random_ready) << 2)
+    def noc_mode(self, gaps=False, w_early=False, random_ready=False, ar_gap=0):
+        self.word(OP_NOC_MODE, arg0=int(gaps) | int(w_early) << 1 | int(random_ready) << 2 | ar_gap << 8)
 
     def mem_mode(self, reorder=False, random_ready=False, read=(2, 2), write=(2, 2)):
         self.word(OP_MEM_MODE, arg0=int(reorder) | int(random_ready) << 1, arg1=read[0] | read[1] << 16,
@@ -102,8 +111,10 @@ class Script:
     def cfg_write(self, offset, value, strobes=0xF, may_cut=False):
         self.word(OP_CFG_WRITE, flags=int(may_cut), addr=offset, arg0=value, arg1=strobes)
 
-    def cfg_read(self, offset, expect, mask=0xFFFFFFFF, alternative=None, may_cut=False):
-        flags = int(may_cut) | (2 if alternative is not None else 0)
+    def cfg_read(self, offset, expect, mask=0xFFFFFFFF, alternative=None, may_cut=False, after_write=False):
+        """With after_write, expect the value if the last control write took effect and the alternative if not"""
+        flags = (C_MAY_CUT if may_cut else 0) | (C_ALTERNATIVE if alternative is not None else 0) \
+            | (C_AFTER_WRITE if after_write else 0)
         self.word(OP_CFG_READ, flags=flags, addr=offset, arg0=expect, arg1=mask, data=alternative or 0)
 
     def cfg_poll(self, offset, expect, mask, polls=100000):
@@ -119,10 +130,17 @@ class Script:
         self.word(OP_CFG_DELTA, addr=offset, arg0=slot, arg1=delta)
 
     def request(self, op, ident, address, key, data, resp, flags, length=3, size=4, burst=1, bad_beat=0xFF,
-                bad_strobes=0xFFFF):
+                bad_strobes=0xFFFF, hold=None):
+        """A read with hold=(writes, delay) waits until delay cycles after the last beat of the given write"""
         arg0 = key | length << 6 | size << 14 | burst << 17 | resp << 19
-        self.word(op, flags=flags, ident=ident, addr=address, arg0=arg0, arg1=bad_strobes | bad_beat << 16,
-                  data=data)
+        arg1 = bad_strobes | bad_beat << 16
+        if hold is not None:
+            flags |= F_HOLD
+            arg1 = hold[0] | hold[1] << 8
+        self.word(op, flags=flags, ident=ident, addr=address, arg0=arg0, arg1=arg1, data=data)
+
+    def old_line(self, data):
+        self.word(OP_OLD_LINE, data=data)
 
     def mem_flip(self, address, bit):
         self.word(OP_MEM_FLIP, addr=address, arg0=bit)
@@ -258,7 +276,7 @@ class Bench:
         return resp
 
     def read(self, address, key_id, ident=None, legal=True, length=3, size=4, burst=1, d2d_error=False,
-             fill_error=False, flags=0):
+             fill_error=False, flags=0, hold=None):
         if ident is None:
             ident = self.new_id()
         reaches_memory = self.engine.check_request(address, key_id, legal)[0] is not None
@@ -269,7 +287,17 @@ class Bench:
             reaches_memory = minors[(address >> 6) & 0x3F] != 0
         self.settle(address, not reaches_memory)
         self.script.request(OP_NOC_READ, ident, address, key_id, data, resp,
-                            flags | (0 if reaches_memory else F_NO_D2D), length, size, burst)
+                            flags | (0 if reaches_memory else F_NO_D2D), length, size, burst, hold=hold)
+        return resp, data
+
+    def read_either(self, address, key_id, old, ident=None):
+        """Read a line whose write is still in flight, which may return the old or the new line"""
+        if ident is None:
+            ident = self.new_id()
+        resp, data = self.engine.read(address, key_id)
+        self.quiet_lines.discard(address >> 6)
+        self.script.old_line(old)
+        self.script.request(OP_NOC_READ, ident, address, key_id, data, resp, F_EITHER)
         return resp, data
 
     # memory checks

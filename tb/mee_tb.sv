@@ -22,6 +22,7 @@ module mee_tb;
   localparam logic [7:0] OP_CFG_DELTA   = 8'h15;
   localparam logic [7:0] OP_NOC_WRITE   = 8'h20;
   localparam logic [7:0] OP_NOC_READ    = 8'h21;
+  localparam logic [7:0] OP_OLD_LINE    = 8'h22;
   localparam logic [7:0] OP_MEM_FLIP    = 8'h30;
   localparam logic [7:0] OP_MEM_SAVE    = 8'h31;
   localparam logic [7:0] OP_MEM_RESTORE = 8'h32;
@@ -37,6 +38,14 @@ module mee_tb;
   localparam int F_NO_D2D    = 1;
   localparam int F_ANY_RESP  = 2;
   localparam int F_ANY_DATA  = 3;
+  localparam int F_HOLD      = 4;
+  localparam int F_EITHER    = 5;
+  localparam int F_AFTER     = 6;
+
+  // Control read flags
+  localparam int C_MAY_CUT     = 0;
+  localparam int C_ALTERNATIVE = 1;
+  localparam int C_AFTER_WRITE = 2;
 
   localparam int SCRIPT_WORDS = 32768;
   localparam int MAX_ERRORS   = 40;
@@ -287,6 +296,10 @@ module mee_tb;
     logic [7:0]   bad_beat;
     logic [15:0]  bad_strb;
     logic [31:0]  index;
+    logic [31:0]  hold_writes;
+    logic [15:0]  hold_delay;
+    logic [31:0]  hold_line;
+    logic [511:0] alternative;
     logic [511:0] data;
   } request_t;
 
@@ -300,6 +313,10 @@ module mee_tb;
   int       writes_issued = 0;
   int       writes_done = 0;
   int       line_busy [logic [33:0]];
+  int       line_done [logic [33:0]];
+  int       w_bursts = 0;
+  longint   w_burst_cycle [int];
+  logic [511:0] old_line = '0;
   logic [511:0] shadow [logic [33:0]];
   longint   last_response = 0;
 
@@ -307,6 +324,7 @@ module mee_tb;
   logic     noc_random_gaps = 1'b0;
   logic     noc_w_early = 1'b0;
   logic     noc_random_ready = 1'b0;
+  int       noc_ar_gap = 0;
 
   function automatic int random_gap();
     if (!noc_random_gaps) return 0;
@@ -314,6 +332,7 @@ module mee_tb;
   endfunction
 
   function automatic void line_release(input logic [39:0] addr);
+    line_done[addr[39:6]] = line_done.exists(addr[39:6]) ? line_done[addr[39:6]] + 1 : 1;
     if (line_busy.exists(addr[39:6])) begin
       line_busy[addr[39:6]] = line_busy[addr[39:6]] - 1;
       if (line_busy[addr[39:6]] <= 0) line_busy.delete(addr[39:6]);
@@ -346,8 +365,29 @@ module mee_tb;
   int     window_lines = 0;
 
   // AR channel
+  // A held read lets the reads queued behind it go first, so that a stream of reads can run on while it waits.
   request_t ar_current;
   int       ar_wait = 0;
+
+  function automatic logic ar_eligible(input request_t request);
+    if (request.flags[F_HOLD]) begin
+      if (w_bursts < int'(request.hold_writes)) return 1'b0;
+      if (64'(cycle) < 64'(w_burst_cycle[int'(request.hold_writes)]) + 64'(request.hold_delay)) return 1'b0;
+    end
+    if (request.flags[F_AFTER]) begin
+      if ((line_done.exists(request.addr[39:6]) ? line_done[request.addr[39:6]] : 0) < int'(request.hold_line)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int ar_pick();
+    for (int i = 0; i < ar_queue.size(); i++) begin
+      if (ar_eligible(ar_queue[i])) return i;
+    end
+    return -1;
+  endfunction
 
   always @(posedge clk) begin
     if (in_core_reset()) begin
@@ -361,12 +401,16 @@ module mee_tb;
                             ar_current.index);
         noc_arvalid <= 1'b0;
         ar_wait = random_gap();
+        if (ar_wait < noc_ar_gap) ar_wait = noc_ar_gap;
       end
       if ((!noc_arvalid || noc_arready) && ar_queue.size() > 0) begin
         if (ar_wait > 0) begin
           ar_wait--;
-        end else begin
-          ar_current = ar_queue.pop_front();
+        end else if (ar_pick() >= 0) begin
+          int pick;
+          pick = ar_pick();
+          ar_current = ar_queue[pick];
+          ar_queue.delete(pick);
           noc_arid <= ar_current.id;
           noc_araddr <= ar_current.addr;
           noc_arlen <= ar_current.len;
@@ -380,7 +424,9 @@ module mee_tb;
   end
 
   // R channel
-  int r_beat = 0;
+  // A read flagged F_EITHER may return the old or the new line, but every beat must come from the same one.
+  int   r_beat = 0;
+  logic r_old = 1'b0;
 
   always @(posedge clk) begin
     if (in_core_reset()) begin
@@ -395,7 +441,11 @@ module mee_tb;
           request_t expect_read;
           logic [127:0] expect_beat;
           expect_read = r_expect[0];
-          expect_beat = expect_read.data[128 * (r_beat % 4) +: 128];
+          if (expect_read.flags[F_EITHER] && r_beat == 0) begin
+            r_old = noc_rdata !== expect_read.data[127:0] && noc_rdata === expect_read.alternative[127:0];
+          end
+          expect_beat = (expect_read.flags[F_EITHER] && r_old) ? expect_read.alternative[128 * (r_beat % 4) +: 128]
+                                                               : expect_read.data[128 * (r_beat % 4) +: 128];
           if (expect_read.resp != 2'b00) expect_beat = '0;
           if (noc_rid !== expect_read.id) begin
             fail($sformatf("read %0d addr %h: rid %h, expected %h", expect_read.index, expect_read.addr,
@@ -495,6 +545,8 @@ module mee_tb;
         if (w_beat == int'(w_queue[0].len)) begin
           void'(w_queue.pop_front());
           w_beat = 0;
+          w_bursts++;
+          w_burst_cycle[w_bursts] = cycle;
         end else begin
           w_beat++;
         end
@@ -842,13 +894,37 @@ module mee_tb;
   int          cfg_completions = 0;
   logic [31:0] cfg_result = '0;
   logic        cfg_cut = 1'b0;
+  logic        cfg_error = 1'b0;
+  longint      cfg_accepted = -1;
+  logic        cfg_write_cut = 1'b0;
+  logic        cfg_write_done = 1'b0;
+  longint      cfg_write_answered = -1;
+  logic        cfg_stray_b = 1'b0;
+  logic        cfg_stray_r = 1'b0;
   logic        cfg_timeout = 1'b0;
   logic        cfg_active = 1'b0;
   logic        cfg_address_done = 1'b0;
   logic        cfg_data_done = 1'b0;
   int          cfg_waited = 0;
 
+  // A core reset may answer a transfer with SLVERR when the transfer was accepted no later than the last edge
+  // at which the port samples core_rst_n low, and answered after the first one.
+  function automatic logic cfg_core_overlap();
+    longint accepted;
+    accepted = (cfg_accepted < 0) ? cycle : cfg_accepted;
+    return accepted <= core_release && cycle > core_reset_start;
+  endfunction
+
+  function automatic void cfg_mark_accepted();
+    if (cfg_accepted < 0) cfg_accepted = cycle;
+  endfunction
+
   function automatic void cfg_finish(input logic cut);
+    if (cfg_request_write) begin
+      cfg_write_cut = cut;
+      cfg_write_done = !cut && !cfg_error;
+      cfg_write_answered = cycle;
+    end
     cfg_awvalid <= 1'b0;
     cfg_wvalid <= 1'b0;
     cfg_bready <= 1'b0;
@@ -871,11 +947,13 @@ module mee_tb;
         cfg_rready <= 1'b0;
       end else if (cfg_active && cfg_request_write) begin
         if (cfg_awvalid && cfg_awready) begin
+          cfg_mark_accepted();
           cfg_address_done = 1'b1;
           cfg_awvalid <= 1'b0;
           if (trace) $display("cycle %0d: cfg AW %h accepted", cycle, cfg_request_addr);
         end
         if (cfg_wvalid && cfg_wready) begin
+          cfg_mark_accepted();
           cfg_data_done = 1'b1;
           cfg_wvalid <= 1'b0;
         end
@@ -883,7 +961,12 @@ module mee_tb;
           if (!(cfg_address_done && cfg_data_done)) begin
             fail($sformatf("cfg write %h: B before its address and data", cfg_request_addr));
           end
-          if (cfg_bresp !== 2'b00) fail($sformatf("cfg write %h: bresp %0d", cfg_request_addr, cfg_bresp));
+          cfg_error = cfg_bresp !== 2'b00;
+          if (cfg_bresp === 2'b10 && cfg_core_overlap()) begin
+            $display("cycle %0d: cfg write %h answered with SLVERR in a core reset", cycle, cfg_request_addr);
+          end else if (cfg_bresp !== 2'b00) begin
+            fail($sformatf("cfg write %h: bresp %0d", cfg_request_addr, cfg_bresp));
+          end
           if (trace) $display("cycle %0d: cfg write %h %h done", cycle, cfg_request_addr, cfg_request_data);
           cfg_finish(1'b0);
         end else if (++cfg_waited > 2000) begin
@@ -893,11 +976,20 @@ module mee_tb;
         end
       end else if (cfg_active) begin
         if (cfg_arvalid && cfg_arready) begin
+          cfg_mark_accepted();
           cfg_arvalid <= 1'b0;
           if (trace) $display("cycle %0d: cfg AR %h accepted", cycle, cfg_request_addr);
         end
         if (cfg_rvalid && cfg_rready) begin
-          if (cfg_rresp !== 2'b00) fail($sformatf("cfg read %h: rresp %0d", cfg_request_addr, cfg_rresp));
+          cfg_error = cfg_rresp !== 2'b00;
+          if (cfg_rresp === 2'b10 && cfg_core_overlap()) begin
+            $display("cycle %0d: cfg read %h answered with SLVERR in a core reset", cycle, cfg_request_addr);
+          end else if (cfg_rresp !== 2'b00) begin
+            fail($sformatf("cfg read %h: rresp %0d", cfg_request_addr, cfg_rresp));
+          end
+          if (cfg_error && cfg_rdata !== '0) begin
+            fail($sformatf("cfg read %h: error response carries data %h", cfg_request_addr, cfg_rdata));
+          end
           cfg_result = cfg_rdata;
           if (trace) $display("cycle %0d: cfg read %h %h done", cycle, cfg_request_addr, cfg_rdata);
           cfg_finish(1'b0);
@@ -908,6 +1000,8 @@ module mee_tb;
         end
       end else if (cfg_requests != cfg_completions) begin
         cfg_active = 1'b1;
+        cfg_error = 1'b0;
+        cfg_accepted = -1;
         cfg_address_done = 1'b0;
         cfg_data_done = 1'b0;
         cfg_waited = 0;
@@ -924,6 +1018,22 @@ module mee_tb;
           cfg_rready <= 1'b1;
         end
       end
+    end
+  end
+
+  // Check that every control transfer is answered once
+  // The master holds bready and rready high only while it waits for that response, so a valid seen with them
+  // low is a response that no transfer asked for.
+  always @(posedge clk) begin
+    if (ctl_edge && !in_ctl_reset()) begin
+      if (cfg_bvalid === 1'b1 && !cfg_bready && !cfg_stray_b) begin
+        fail($sformatf("cfg B response with no write waiting (bresp %0d)", cfg_bresp));
+      end
+      if (cfg_rvalid === 1'b1 && !cfg_rready && !cfg_stray_r) begin
+        fail($sformatf("cfg R response with no read waiting (rresp %0d)", cfg_rresp));
+      end
+      cfg_stray_b = cfg_bvalid === 1'b1 && !cfg_bready;
+      cfg_stray_r = cfg_rvalid === 1'b1 && !cfg_rready;
     end
   end
 
@@ -1030,6 +1140,10 @@ module mee_tb;
     request.bad_beat = word[535:528];
     request.bad_strb = word[527:512];
     request.index = 32'(command_index);
+    request.hold_writes = '0;
+    request.hold_delay = '0;
+    request.hold_line = '0;
+    request.alternative = '0;
     request.data = word[511:0];
     return request;
   endfunction
@@ -1080,6 +1194,7 @@ module mee_tb;
         noc_random_gaps = arg0[0];
         noc_w_early = arg0[1];
         noc_random_ready = arg0[2];
+        noc_ar_gap = int'(arg0[15:8]);
       end
 
       OP_MEM_MODE: begin
@@ -1102,13 +1217,23 @@ module mee_tb;
 
       OP_CFG_WRITE: cfg_write(addr[11:0], arg0, arg1[3:0], flags[0]);
 
+      // A write that a core reset overlapped leaves the reset value, and one that a control reset cut off
+      // leaves either value.
       OP_CFG_READ: begin
+        logic [31:0] expected;
+        logic        either;
+        expected = arg0;
+        either = flags[C_ALTERNATIVE];
+        if (flags[C_AFTER_WRITE]) begin
+          either = cfg_write_cut;
+          if (!cfg_write_cut && !(cfg_write_done && cfg_write_answered > core_release)) expected = word[31:0];
+        end
         cfg_read(addr[11:0], value, cut);
         if (cut) begin
-          if (!flags[0] && !cfg_timeout) fail($sformatf("cfg read %h cut by a reset", addr[11:0]));
-        end else if ((value & arg1) !== (arg0 & arg1) &&
-                     !(flags[1] && (value & arg1) === (word[31:0] & arg1))) begin
-          fail($sformatf("cfg read %h: %h, expected %h under mask %h", addr[11:0], value, arg0, arg1));
+          if (!flags[C_MAY_CUT] && !cfg_timeout) fail($sformatf("cfg read %h cut by a reset", addr[11:0]));
+        end else if (!cfg_error && (value & arg1) !== (expected & arg1) &&
+                     !(either && (value & arg1) === (word[31:0] & arg1))) begin
+          fail($sformatf("cfg read %h: %h, expected %h under mask %h", addr[11:0], value, expected, arg1));
         end
       end
 
@@ -1160,11 +1285,27 @@ module mee_tb;
         aw_queue.push_back(request);
       end
 
+      OP_OLD_LINE: old_line = word[511:0];
+
+      // Count a held read's writes from now, and let a read flagged F_AFTER wait for every access to its line
+      // that is already outstanding.
       OP_NOC_READ: begin
         request = decode_request(word);
+        // Test for the entry before reading it, because Verilator evaluates both arms of a wide ?: and the
+        // read would create the entry with a random default in a run from a random start.
         if (request.flags[F_SHADOW]) begin
-          request.data = shadow.exists(request.addr[39:6]) ? shadow[request.addr[39:6]] : '0;
+          request.data = '0;
+          if (shadow.exists(request.addr[39:6])) request.data = shadow[request.addr[39:6]];
         end
+        if (request.flags[F_HOLD]) begin
+          request.hold_writes = 32'(w_bursts) + 32'(arg1[7:0]);
+          request.hold_delay = arg1[23:8];
+        end
+        if (request.flags[F_AFTER]) begin
+          request.hold_line = 32'((line_done.exists(request.addr[39:6]) ? line_done[request.addr[39:6]] : 0) +
+                                  (line_busy.exists(request.addr[39:6]) ? line_busy[request.addr[39:6]] : 0));
+        end
+        if (request.flags[F_EITHER]) request.alternative = old_line;
         if (request.flags[F_NO_D2D]) no_d2d[request.addr[39:6]] = 1;
         line_busy[request.addr[39:6]] = line_busy.exists(request.addr[39:6]) ? line_busy[request.addr[39:6]] + 1 : 1;
         if (reads_done == reads_issued && writes_done == writes_issued) last_response = cycle;
