@@ -52,10 +52,16 @@ module mee_counter_cache (
     minor_of = half[32 + 7 * index +: 7];
   endfunction
 
+  // Write the field through a decoded loop. Yosys lowers a variable-base part-select write into a shift by a
+  // negative amount, and Verilator reads that shift wrongly in the netlist Yosys writes.
   function automatic logic [255:0] with_minor(input logic [255:0] half, input logic [4:0] index,
                                               input logic [6:0] minor);
     with_minor = half;
-    with_minor[32 + 7 * index +: 7] = minor;
+    for (int i = 0; i < 32; i++) begin
+      if (index == 5'(i)) begin
+        with_minor[32 + 7 * i +: 7] = minor;
+      end
+    end
   endfunction
 
   function automatic logic [1:0] plru_victim(input logic [2:0] tree);
