@@ -360,7 +360,126 @@ def case_latency():
             s.wait(40)
             s.cfg_latency()
     s.mark(3)
+    entry_latency(bench)
+    four_ways(bench)
+    entry_hazards(bench)
+    initialise_race(bench)
     return bench
+
+
+WAY_BASE = 0x0200000000
+WAY_META = 0x0300000000
+WAY_SET = 40
+
+
+def way_region(bench, number):
+    """A 4 KB region whose one counter block falls in WAY_SET"""
+    base = WAY_BASE + number * MB + 4 * KB * WAY_SET
+    bench.set_region(number, base, WAY_META + 64 * KB * number, 1)
+    bench.initialise(number)
+    return base
+
+
+def entry_latency(bench):
+    """Time an idle read hit in each pending entry up to 35 (entry_arrival)"""
+    s = bench.script
+    # Hold a read in memory ahead of the probes. Their R responses wait behind it in order, so each probe keeps
+    # its entry and the next one takes a new entry.
+    bench.step("read latency in each pending entry")
+    probes = [line_address(BASE0, page, line) for page in range(4) for line in range(8, 17)]
+    for address in probes:
+        bench.write(address, 1)
+    bench.drain()
+    s.mem_hold(address=probes[0])
+    bench.read(probes[0], 1)
+    s.wait(60)
+    for address in probes[1:]:
+        bench.read(address, 1)
+        s.wait(40)
+        s.cfg_latency()
+    s.mem_release()
+    bench.drain()
+
+
+def four_ways(bench):
+    s = bench.script
+
+    # Fill the four ways of an unused set and read them again, which adds exactly four misses (way_never_hits)
+    bench.step("misses over the four ways of one set")
+    bases = [way_region(bench, number) for number in (3, 4, 5, 6)]
+    bench.check_irq_status()
+    s.cfg_save(COUNT_MISSES, 5)
+    for base in bases:
+        bench.read(base + 64, 2)
+        bench.drain()
+    for base in bases:
+        bench.read(base + 128, 2)
+    bench.drain()
+    s.cfg_delta(COUNT_MISSES, 5, 4)
+
+    # Re-initialise a region while its block is dirty, then fill its now invalid way from a fifth region. The
+    # stale block must not be written back over the new record (invalid_dirty_victim).
+    bench.step("fill over the dirty way of a re-initialised region")
+    target = bases[0] + 64 * 5
+    bench.write(target, 2)
+    bench.drain()
+    bench.initialise(3)
+    other = way_region(bench, 7)
+    bench.check_irq_status()
+    bench.read(other + 64, 2)
+    bench.drain()
+    s.cfg_delta(COUNT_MISSES, 5, 5)
+    bench.check_record(3, 0, 0)
+    s.cfg_read(region_register(3, ROOT_LO), bench.engine.regions[3].root & 0xFFFFFFFF)
+    bench.read(target, 2)
+    bench.drain()
+
+
+def initialise_race(bench):
+    """A miss with a hit behind it while a region initialisation starts (walk_address_held)"""
+    s = bench.script
+    # Lead the miss with 0 to 12 hits of unwritten lines, which take no AES slot, so that the walker takes the
+    # initialisation in some round just before the miss reaches it. The miss must still be filled once, so each
+    # round adds exactly one miss.
+    bench.step("miss and hit around a region initialisation")
+    bench.set_region(1, WAY_BASE + MB + 4 * KB * 10, WAY_META + 64 * KB, 1)
+    bench.initialise(1)
+    bench.check_irq_status()
+    hits = [line_address(BASE0, page, line) for page in range(4) for line in range(40, 50)]
+    s.cfg_save(COUNT_MISSES, 6)
+    for lead in range(13):
+        for address in hits[:lead]:
+            bench.read(address, 1)
+        bench.read(line_address(BASE0, 30 + lead, 7), 1)
+        bench.read(hits[lead + 1], 1)
+        bench.initialise(1, check=False)
+        bench.drain()
+    s.cfg_delta(COUNT_MISSES, 6, 13)
+    bench.check_irq_status()
+
+
+def entry_hazards(bench):
+    """Writes behind a read of the same line that memory holds, for each of entries 0 to 7 (entry_hazard)"""
+    s = bench.script
+    # The write to the held line must wait until its read retires, so the read returns the old line.
+    bench.step("writes behind a held read of the same line")
+    lines = [line_address(BASE0, 2, line) for line in range(20, 30)]
+    for address in lines:
+        bench.write(address, 3)
+    bench.drain()
+    for entry in range(8):
+        s.mem_hold(ident=entry)
+        for address in lines:
+            bench.read(address, 3)
+        s.wait(30)
+        for address in lines:
+            bench.write(address, 3)
+        s.wait(300)
+        s.mem_release()
+        bench.drain()
+    for address in lines:
+        bench.read(address, 3)
+    bench.drain()
 
 
 def case_workload():
@@ -1177,7 +1296,44 @@ def case_reset():
     setup(bench)
     traffic(bench, lines, 20, 1)
     shadow_check(bench, lines, 1)
+    page_stall_held(bench)
     return bench
+
+
+def page_stall_held(bench):
+    """Page stall while the only access to the page waits in memory (page_busy_entry)"""
+    s = bench.script
+    # The first read after a core reset takes entry 0. Hold the page's first line, which the re-encryption
+    # rewrites first, on a page with address bit 26 set.
+    bench.step("page stall behind a held read after a core reset")
+    s.noc_mode()
+    s.mem_mode(read=(1, 4), write=(1, 4))
+    s.reset(core=True, control=False, length=8)
+    bench.engine.core_reset()
+    s.wait_reset()
+    base = 0x0044000000
+    setup(bench, regions=((0, BASE0, META0, 2), (2, base, META0 + 4 * MB, 1)))
+    page = [base + 64 * line for line in range(64)]
+    for line in (0, 1, 2):
+        bench.write(page[line], 1)
+    for count in range(127):
+        bench.write(page[9], 2)
+    bench.drain()
+    s.mem_hold(address=page[0])
+    bench.read(page[0], 1)
+    s.wait(30)
+    bench.write(page[9], 2)
+    s.wait(300)
+    s.cfg_read(STATUS, 0x4, 0x5)
+    s.mem_release()
+    bench.drain()
+    s.cfg_read(OVERFLOW_PAGE, (base >> 12) & 0xFFFFFFF)
+    bench.check_irq_status()
+    for line in (0, 1, 2):
+        bench.read(page[line], 1)
+    bench.read(page[9], 2)
+    bench.drain()
+    bench.check_line(page[0])
 
 
 def case_random():

@@ -27,6 +27,7 @@ OP_MEM_SAVE = 0x31
 OP_MEM_RESTORE = 0x32
 OP_MEM_CHECK = 0x33
 OP_MEM_ERROR = 0x34
+OP_MEM_HOLD = 0x35
 OP_RESET = 0x40
 OP_WAIT_RESET = 0x41
 OP_IRQ = 0x50
@@ -156,6 +157,16 @@ class Script:
 
     def mem_error(self, address, channel, count=1):
         self.word(OP_MEM_ERROR, addr=address, arg0=0 if channel == "R" else 1, arg1=count)
+
+    def mem_hold(self, address=None, ident=None):
+        """Hold the next data read of a line, or of the d2d ID of an entry, until mem_release"""
+        if address is not None:
+            self.word(OP_MEM_HOLD, addr=address, arg0=1)
+        else:
+            self.word(OP_MEM_HOLD, ident=ident, arg0=2)
+
+    def mem_release(self):
+        self.word(OP_MEM_HOLD, arg0=0)
 
     def reset(self, core, control, length, delay=None):
         self.word(OP_RESET, flags=0 if delay is None else 1, arg0=int(core) | int(control) << 1, arg1=length,

@@ -28,6 +28,7 @@ module mee_tb;
   localparam logic [7:0] OP_MEM_RESTORE = 8'h32;
   localparam logic [7:0] OP_MEM_CHECK   = 8'h33;
   localparam logic [7:0] OP_MEM_ERROR   = 8'h34;
+  localparam logic [7:0] OP_MEM_HOLD    = 8'h35;
   localparam logic [7:0] OP_RESET       = 8'h40;
   localparam logic [7:0] OP_WAIT_RESET  = 8'h41;
   localparam logic [7:0] OP_IRQ         = 8'h50;
@@ -628,6 +629,9 @@ module mee_tb;
   int           d2d_reads = 0;
   int           d2d_writes = 0;
   int           no_d2d [logic [33:0]];
+  int           hold_lines [logic [33:0]];
+  int           hold_ids [logic [7:0]];
+  logic         hold_release = 1'b0;
 
   function automatic logic [127:0] memory_beat(input logic [39:0] addr);
     if (memory.exists(addr[39:4])) return memory[addr[39:4]];
@@ -669,7 +673,9 @@ module mee_tb;
   endfunction
 
   // d2d AR and R
+  // A read burst held by the script has the largest due time until it is released.
   logic   r_active = 1'b0;
+  logic   walk_beat_taken = 1'b0;
   int     r_pick = 0;
   int     r_out_beat = 0;
   burst_t r_burst;
@@ -696,7 +702,27 @@ module mee_tb;
       d2d_rvalid <= 1'b0;
       r_active = 1'b0;
       read_bursts.delete();
+      hold_lines.delete();
+      hold_ids.delete();
+      hold_release = 1'b0;
+      walk_beat_taken = 1'b0;
     end else begin
+      // The walker takes read beats without back-pressure, so a beat offered right after one of its beats must be
+      // taken at once.
+      if (walk_beat_taken && d2d_rvalid && !d2d_rready) begin
+        fail($sformatf("d2d R: beat %0d of walker read %h id %h not taken in the cycle after the previous one",
+                       r_out_beat, r_burst.addr, d2d_rid));
+      end
+      walk_beat_taken = d2d_rvalid && d2d_rready && d2d_rid[7] && !d2d_rlast;
+
+      // release the held line reads
+      if (hold_release) begin
+        for (int i = 0; i < read_bursts.size(); i++) begin
+          if (read_bursts[i].due == '1) read_bursts[i].due = 64'(cycle);
+        end
+        hold_release = 1'b0;
+      end
+
       if (d2d_arvalid && d2d_arready) begin
         burst_t accepted;
         check_d2d_burst("AR", d2d_arid, d2d_araddr, d2d_arlen, d2d_arsize, d2d_arburst);
@@ -706,6 +732,15 @@ module mee_tb;
         accepted.len = d2d_arlen;
         accepted.error = take_error(1'b0, d2d_araddr);
         accepted.due = 64'(cycle + longint'(latency(mem_read_min, mem_read_max)));
+        if (d2d_arid[7:6] == 2'b00 && hold_lines.exists(d2d_araddr[39:6])) begin
+          accepted.due = '1;
+          hold_lines.delete(d2d_araddr[39:6]);
+          $display("cycle %0d: d2d read %h id %h held in memory", cycle, d2d_araddr, d2d_arid);
+        end else if (d2d_arid[7:6] == 2'b00 && hold_ids.exists(d2d_arid)) begin
+          accepted.due = '1;
+          hold_ids.delete(d2d_arid);
+          $display("cycle %0d: d2d read %h id %h held in memory", cycle, d2d_araddr, d2d_arid);
+        end
         read_bursts.push_back(accepted);
         d2d_reads++;
         if (trace) $display("cycle %0d: d2d read %h id %h len %0d", cycle, d2d_araddr, d2d_arid, d2d_arlen);
@@ -1341,6 +1376,20 @@ module mee_tb;
         error_addr.push_back(addr);
         error_channel.push_back(arg0[0]);
         error_count.push_back(int'(arg1));
+      end
+
+      // Hold the next data read of a line or of a d2d ID in memory, or release every held read.
+      OP_MEM_HOLD: begin
+        case (arg0[1:0])
+          2'd1: hold_lines[addr[39:6]] = 1;
+          2'd2: hold_ids[word[623:616]] = 1;
+          default: begin
+            hold_lines.delete();
+            hold_ids.delete();
+            hold_release = 1'b1;
+            $display("cycle %0d: held d2d reads released", cycle);
+          end
+        endcase
       end
 
       OP_RESET: begin
