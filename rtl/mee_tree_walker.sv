@@ -242,10 +242,8 @@ module mee_tree_walker #(
   endfunction
 
   // Clear every minor and advance the major after a node minor overflow.
-  function automatic logic [511:0] overflowed(input logic [511:0] block);
+  function automatic logic [511:0] overflowed(input logic [63:0] major);
     logic [511:0] result;
-    logic [63:0]  major;
-    major = major_of(block) + 64'd1;
     result = '0;
     result[31:0] = major[31:0];
     result[287:256] = major[63:32];
@@ -253,10 +251,8 @@ module mee_tree_walker #(
   endfunction
 
   // Advance the major and set every written line to minor 1 after re-encryption.
-  function automatic logic [511:0] renewed(input logic [511:0] block);
+  function automatic logic [511:0] renewed(input logic [511:0] block, input logic [63:0] major);
     logic [511:0] result;
-    logic [63:0]  major;
-    major = major_of(block) + 64'd1;
     result = block;
     result[31:0] = major[31:0];
     result[287:256] = major[63:32];
@@ -415,6 +411,15 @@ module mee_tree_walker #(
   logic           result_hit;
   logic [1:0]     result_way;
 
+  // maintenance results, registered before use
+  logic           mt_done_q;
+  logic           mt_hit_q;
+  logic [1:0]     mt_way_q;
+  logic           mt_valid_q;
+  logic           mt_dirty_q;
+  logic [27:0]    mt_tag_q;
+  logic [511:0]   mt_data_q;
+
   // d2d and hash transfer
   logic [39:0]    xfer_addr;
   logic [1:0]     xfer_mode;
@@ -435,6 +440,7 @@ module mee_tree_walker #(
 
   // root counter written but not yet seen in region_root
   logic           shadow_valid;
+  logic           shadow_match;
   logic [2:0]     shadow_region;
   logic [63:0]    shadow_value;
 
@@ -458,30 +464,50 @@ module mee_tree_walker #(
   assign ctx_root = (shadow_valid && shadow_region == ctx_region) ? shadow_value
                                                                   : region_root[64*ctx_region +: 64];
 
-  // buffer read port for the counter logic, the maintenance port and the beat source
+  // counter read port
+  logic [2:0]   port_select;
+  logic [5:0]   child_select;
   logic [2:0]   port_index;
-  logic [511:0] port_block;
   logic [5:0]   port_child;
+  logic [511:0] port_block;
   logic [6:0]   port_minor;
   logic [63:0]  port_major;
   logic         parent_read;
+  logic         parent_is_root;
+  logic [63:0]  ctx_root_q;
+  logic         port_reader;
+  logic [1:0]   port_settle;
+  logic         port_settled;
   logic [511:0] node_bumped;
 
   assign parent_read = state == FILL_PAD || state == EVICT_FETCH_PAD || state == EVICT_STORE;
 
   always_comb begin
     parent_level = parent_read && state != FILL_PAD ? path_level : fetch_level;
-    case (state)
-      FILL_PAD:        port_index = {1'b0, parent_level} + 3'd1;
-      EVICT_FETCH_PAD: port_index = {1'b0, parent_level} + 3'd1;
-      EVICT_STORE:     port_index = {1'b0, parent_level} + 3'd1;
-      MT_REQUEST:      port_index = request_source;
-      WRITE_ADDRESS:   port_index = xfer_buffer;
-      WRITE_DATA:      port_index = xfer_buffer;
-      HASH_LOAD:       port_index = xfer_buffer;
-      HASH_SEND:       port_index = xfer_buffer;
-      default:         port_index = node_level;
-    endcase
+    if (parent_read) begin
+      port_select  = {1'b0, parent_level} + 3'd1;
+      child_select = child_index(parent_level, walk_addr);
+    end else if (state == EVICT_COUNT) begin
+      port_select  = node_level;
+      child_select = child_index(node_level[1:0] - 2'd1, walk_addr);
+    end else begin
+      port_select  = node_level;
+      child_select = index;
+    end
+  end
+
+  // Register the read selection and the counters read through it. The state decode is too deep to steer the
+  // 512-bit mux in the same cycle, so a state that reads the port waits until port_settle has counted two cycles.
+  always_ff @(posedge clk) begin
+    port_index     <= port_select;
+    port_child     <= child_select;
+    port_minor     <= minor_of(port_block, port_child);
+    port_major     <= major_of(port_block);
+    parent_is_root <= parent_level == ctx_depth;
+    ctx_root_q     <= ctx_root;
+  end
+
+  always_comb begin
     case (port_index)
       3'd0:    port_block = buffer[0];
       3'd1:    port_block = buffer[1];
@@ -490,22 +516,41 @@ module mee_tree_walker #(
       3'd4:    port_block = buffer[4];
       default: port_block = '0;
     endcase
-    if (parent_read) begin
-      port_child = child_index(parent_level, walk_addr);
-    end else if (state == EVICT_COUNT) begin
-      port_child = child_index(node_level[1:0] - 2'd1, walk_addr);
-    end else begin
-      port_child = index;
-    end
   end
 
-  assign port_minor  = minor_of(port_block, port_child);
-  assign port_major  = major_of(port_block);
-  assign node_bumped = with_minor(port_block, count_child, count_minor + 7'd1);
+  // States that act on the read port. INIT_PAD is included because it takes ctx_root_q right after INIT_ROOT.
+  always_comb begin
+    case (state)
+      FILL_PAD:        port_reader = 1'b1;
+      EVICT_FETCH_PAD: port_reader = 1'b1;
+      EVICT_STORE:     port_reader = 1'b1;
+      EVICT_COUNT:     port_reader = 1'b1;
+      EVICT_BUMP:      port_reader = 1'b1;
+      REMAC_PAD_OLD:   port_reader = 1'b1;
+      REMAC_PAD_NEW:   port_reader = 1'b1;
+      REMAC_NEXT:      port_reader = 1'b1;
+      PAGE_LINE:       port_reader = 1'b1;
+      PAGE_OLD:        port_reader = 1'b1;
+      PAGE_STORE:      port_reader = 1'b1;
+      INIT_PAD:        port_reader = 1'b1;
+      default:         port_reader = 1'b0;
+    endcase
+  end
+
+  assign port_settled = port_settle[1];
+
+  // root counter writes
+  logic         root_write;
+  logic [63:0]  root_next;
+
+  assign root_write = state == INIT_ROOT
+                      || (state == EVICT_COUNT && port_settled && node_level != {1'b0, evict_level}
+                          && node_level > {1'b0, ctx_depth});
+  assign node_bumped  = with_minor(port_block, count_child, count_minor + 7'd1);
 
   // parent counter of the record at parent_level
-  assign parent_major = (parent_level == ctx_depth) ? ctx_root : port_major;
-  assign parent_minor = (parent_level == ctx_depth) ? 7'd0 : port_minor;
+  assign parent_major = parent_is_root ? ctx_root_q : port_major;
+  assign parent_minor = parent_is_root ? 7'd0 : port_minor;
 
   // record address of the current step
   logic [1:0]   record_level;
@@ -555,12 +600,22 @@ module mee_tree_walker #(
   assign beat_next = (state == WRITE_ADDRESS || state == HASH_LOAD) ? 3'd0 : xfer_beat + 3'd1;
   assign beat_mode = (state == HASH_LOAD || state == HASH_SEND) ? XFER_LINE : xfer_mode;
 
+  logic [511:0] send_block;
+
   always_comb begin
+    case (xfer_buffer)
+      3'd0:    send_block = buffer[0];
+      3'd1:    send_block = buffer[1];
+      3'd2:    send_block = buffer[2];
+      3'd3:    send_block = buffer[3];
+      3'd4:    send_block = buffer[4];
+      default: send_block = '0;
+    endcase
     case (beat_next)
-      3'd0:    beat_data = port_block[127:0];
-      3'd1:    beat_data = port_block[255:128];
-      3'd2:    beat_data = port_block[383:256];
-      3'd3:    beat_data = port_block[511:384];
+      3'd0:    beat_data = send_block[127:0];
+      3'd1:    beat_data = send_block[255:128];
+      3'd2:    beat_data = send_block[383:256];
+      3'd3:    beat_data = send_block[511:384];
       default: beat_data = write_slot;
     endcase
     if (beat_mode == XFER_SLOT) begin
@@ -569,6 +624,27 @@ module mee_tree_walker #(
   end
 
   assign aes_complete = (aes_kind == KIND_RECORD) ? aes_received[4] : &aes_received;
+
+  // Capture the cache results on mt_done and act on them a cycle later. They come from the tag compare and way
+  // select of the cache in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mt_done_q <= 1'b0;
+    end else begin
+      mt_done_q <= mt_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mt_done) begin
+      mt_hit_q   <= mt_hit;
+      mt_way_q   <= mt_way_out;
+      mt_valid_q <= mt_valid_out;
+      mt_dirty_q <= mt_dirty_out;
+      mt_tag_q   <= mt_tag_out;
+      mt_data_q  <= mt_data_out;
+    end
+  end
 
   // control sequencer
   always_ff @(posedge clk) begin
@@ -591,6 +667,8 @@ module mee_tree_walker #(
       overflow_page          <= '0;
       hash_ready             <= 1'b0;
       aes_received           <= '0;
+      port_settle            <= '0;
+      shadow_match           <= 1'b0;
     end else begin
       wk_done                <= 1'b0;
       wk_error               <= 1'b0;
@@ -602,9 +680,17 @@ module mee_tree_walker #(
       event_reencrypt_fail   <= 1'b0;
       event_fill_fail        <= 1'b0;
 
-      // retire the shadow root
-      if (shadow_valid && region_root[64*shadow_region +: 64] == shadow_value) begin
+      // Retire the shadow root a cycle after the register block shows it. A new shadow clears the match below.
+      shadow_match <= region_root[64*shadow_region +: 64] == shadow_value;
+      if (shadow_valid && shadow_match) begin
         shadow_valid <= 1'b0;
+      end
+
+      // count the settling cycles of a port reader
+      if (port_reader && !port_settled) begin
+        port_settle <= port_settle + 2'd1;
+      end else begin
+        port_settle <= '0;
       end
 
       // collect hash results
@@ -619,733 +705,743 @@ module mee_tree_walker #(
         end
       end
 
-      case (state)
-        IDLE: begin
-          if (wk_valid) begin
-            fill_addr   <= wk_addr;
-            fill_region <= wk_region;
-            page_way    <= wk_way;
-            walk_addr   <= wk_addr;
-            ctx_region  <= wk_region;
-            ctx_depth   <= depth_of(region_levels, wk_region);
-            ctx_meta    <= region_meta[28*wk_region +: 28];
-            look_level  <= 3'd1;
-            if (wk_op) begin
-              job                 <= JOB_PAGE;
-              node_level          <= BUFFER_BLOCK;
-              event_page_overflow <= 1'b1;
-              overflow_page       <= wk_addr[39:12];
-              state               <= PAGE_WAIT;
-            end else begin
-              job   <= JOB_FILL;
-              state <= FILL_LOOKUP;
+      // step the operation once any port read has settled
+      if (!port_reader || port_settled) begin
+        case (state)
+          IDLE: begin
+            if (wk_valid) begin
+              fill_addr   <= wk_addr;
+              fill_region <= wk_region;
+              page_way    <= wk_way;
+              walk_addr   <= wk_addr;
+              ctx_region  <= wk_region;
+              ctx_depth   <= depth_of(region_levels, wk_region);
+              ctx_meta    <= region_meta[28*wk_region +: 28];
+              look_level  <= 3'd1;
+              if (wk_op) begin
+                job                 <= JOB_PAGE;
+                node_level          <= BUFFER_BLOCK;
+                event_page_overflow <= 1'b1;
+                overflow_page       <= wk_addr[39:12];
+                state               <= PAGE_WAIT;
+              end else begin
+                job   <= JOB_FILL;
+                state <= FILL_LOOKUP;
+              end
+            end else if (init_valid) begin
+              job        <= JOB_INIT;
+              ctx_region <= init_region;
+              ctx_depth  <= depth_of(region_levels, init_region);
+              ctx_meta   <= region_meta[28*init_region +: 28];
+              state      <= INIT_INVALIDATE;
             end
-          end else if (init_valid) begin
-            job        <= JOB_INIT;
-            ctx_region <= init_region;
-            ctx_depth  <= depth_of(region_levels, init_region);
-            ctx_meta   <= region_meta[28*init_region +: 28];
-            state      <= INIT_INVALIDATE;
-          end
-        end
-
-        // maintenance operation
-        MT_REQUEST: begin
-          if (mt_ready) begin
-            state <= MT_WAIT;
-          end
-        end
-
-        MT_WAIT: begin
-          if (mt_done) begin
-            result_hit <= mt_hit;
-            result_way <= mt_way_out;
-            state      <= return_state;
           end
 
-          // Keep the victim fields from VICTIM alone, because a later WRITE returns no result.
-          if (mt_done && request_op == OP_VICTIM) begin
-            victim_valid <= mt_valid_out;
-            victim_dirty <= mt_dirty_out;
-            victim_tag   <= mt_tag_out;
-          end
-        end
-
-        // read burst
-        READ_ADDRESS: begin
-          xfer_beat  <= 3'd0;
-          xfer_error <= 1'b0;
-          if (wd_ar_ready) begin
-            state <= READ_DATA;
-          end
-        end
-
-        READ_DATA: begin
-          if (wd_r_valid) begin
-            xfer_beat <= xfer_beat + 3'd1;
-            if (wd_r_resp != 2'b00) begin
-              xfer_error <= 1'b1;
+          // maintenance operation
+          MT_REQUEST: begin
+            if (mt_ready) begin
+              state <= MT_WAIT;
             end
-            if (wd_r_last) begin
+          end
+
+          MT_WAIT: begin
+            if (mt_done_q) begin
+              result_hit <= mt_hit_q;
+              result_way <= mt_way_q;
+              state      <= return_state;
+            end
+
+            // Keep the victim fields from VICTIM alone, because a later WRITE returns no result.
+            if (mt_done_q && request_op == OP_VICTIM) begin
+              victim_valid <= mt_valid_q;
+              victim_dirty <= mt_dirty_q;
+              victim_tag   <= mt_tag_q;
+            end
+          end
+
+          // read burst
+          READ_ADDRESS: begin
+            xfer_beat  <= 3'd0;
+            xfer_error <= 1'b0;
+            if (wd_ar_ready) begin
+              state <= READ_DATA;
+            end
+          end
+
+          READ_DATA: begin
+            if (wd_r_valid) begin
+              xfer_beat <= xfer_beat + 3'd1;
+              if (wd_r_resp != 2'b00) begin
+                xfer_error <= 1'b1;
+              end
+              if (wd_r_last) begin
+                state <= return_state;
+              end
+            end
+          end
+
+          // write burst
+          WRITE_ADDRESS: begin
+            xfer_beat <= 3'd0;
+            out_beat  <= beat_data;
+            if (wd_aw_ready) begin
+              state <= WRITE_DATA;
+            end
+          end
+
+          WRITE_DATA: begin
+            if (wd_w_ready) begin
+              xfer_beat <= xfer_beat + 3'd1;
+              out_beat  <= beat_data;
+              if (last_beat) begin
+                state <= WRITE_RESPONSE;
+              end
+            end
+          end
+
+          WRITE_RESPONSE: begin
+            if (wd_b_valid) begin
+              if (wd_b_resp != 2'b00) begin
+                event_meta_write_error <= 1'b1;
+              end
               state <= return_state;
             end
           end
-        end
 
-        // write burst
-        WRITE_ADDRESS: begin
-          xfer_beat <= 3'd0;
-          out_beat  <= beat_data;
-          if (wd_aw_ready) begin
-            state <= WRITE_DATA;
-          end
-        end
-
-        WRITE_DATA: begin
-          if (wd_w_ready) begin
-            xfer_beat <= xfer_beat + 3'd1;
-            out_beat  <= beat_data;
-            if (last_beat) begin
-              state <= WRITE_RESPONSE;
+          // AES job
+          AES_REQUEST: begin
+            aes_received <= '0;
+            if (jb_ready) begin
+              state <= AES_WAIT;
             end
           end
-        end
 
-        WRITE_RESPONSE: begin
-          if (wd_b_valid) begin
-            if (wd_b_resp != 2'b00) begin
-              event_meta_write_error <= 1'b1;
-            end
-            state <= return_state;
-          end
-        end
-
-        // AES job
-        AES_REQUEST: begin
-          aes_received <= '0;
-          if (jb_ready) begin
-            state <= AES_WAIT;
-          end
-        end
-
-        AES_WAIT: begin
-          if (aes_complete) begin
-            aes_apply <= 1'b0;
-            state     <= return_state;
-          end
-        end
-
-        // hash of one block or line
-        HASH_LOAD: begin
-          xfer_beat  <= 3'd0;
-          hash_ready <= 1'b0;
-          out_beat   <= beat_data;
-          state      <= HASH_SEND;
-        end
-
-        HASH_SEND: begin
-          if (wh_ready) begin
-            xfer_beat <= xfer_beat + 3'd1;
-            out_beat  <= beat_data;
-            if (xfer_beat == 3'd3) begin
-              state <= HASH_WAIT;
+          AES_WAIT: begin
+            if (aes_complete) begin
+              aes_apply <= 1'b0;
+              state     <= return_state;
             end
           end
-        end
 
-        HASH_WAIT: begin
-          if (hash_ready) begin
-            state <= return_state;
+          // hash of one block or line
+          HASH_LOAD: begin
+            xfer_beat  <= 3'd0;
+            hash_ready <= 1'b0;
+            out_beat   <= beat_data;
+            state      <= HASH_SEND;
           end
-        end
 
-        // find the lowest cached ancestor
-        FILL_LOOKUP: begin
-          if (look_level > {1'b0, ctx_depth}) begin
-            fetch_level <= ctx_depth;
-            state       <= FILL_FETCH;
-          end else begin
-            request_op   <= OP_LOOKUP;
-            request_set  <= set_index(look_level[1:0], walk_addr);
-            request_tag  <= block_tag(ctx_region, look_level[1:0], walk_addr);
-            request_dest <= look_level;
-            state        <= MT_REQUEST;
-            return_state <= FILL_LOOKUP_RESULT;
+          HASH_SEND: begin
+            if (wh_ready) begin
+              xfer_beat <= xfer_beat + 3'd1;
+              out_beat  <= beat_data;
+              if (xfer_beat == 3'd3) begin
+                state <= HASH_WAIT;
+              end
+            end
           end
-        end
 
-        FILL_LOOKUP_RESULT: begin
-          if (result_hit) begin
-            fetch_level <= look_level[1:0] - 2'd1;
-            state       <= FILL_FETCH;
-          end else begin
-            look_level <= look_level + 3'd1;
-            state      <= FILL_LOOKUP;
+          HASH_WAIT: begin
+            if (hash_ready) begin
+              state <= return_state;
+            end
           end
-        end
 
-        // fetch and check one record
-        FILL_FETCH: begin
-          xfer_addr    <= record_addr;
-          xfer_mode    <= XFER_RECORD;
-          xfer_buffer  <= {1'b0, fetch_level};
-          state        <= READ_ADDRESS;
-          return_state <= FILL_PAD;
-        end
-
-        FILL_PAD: begin
-          if (xfer_error) begin
-            state <= FILL_FAIL;
-          end else begin
-            aes_kind     <= KIND_RECORD;
-            aes_key      <= 6'd0;
-            aes_major    <= parent_major;
-            aes_minor    <= parent_minor;
-            aes_addr     <= xfer_addr[39:6];
-            state        <= AES_REQUEST;
-            return_state <= FILL_HASH;
+          // find the lowest cached ancestor
+          FILL_LOOKUP: begin
+            if (look_level > {1'b0, ctx_depth}) begin
+              fetch_level <= ctx_depth;
+              state       <= FILL_FETCH;
+            end else begin
+              request_op   <= OP_LOOKUP;
+              request_set  <= set_index(look_level[1:0], walk_addr);
+              request_tag  <= block_tag(ctx_region, look_level[1:0], walk_addr);
+              request_dest <= look_level;
+              state        <= MT_REQUEST;
+              return_state <= FILL_LOOKUP_RESULT;
+            end
           end
-        end
 
-        FILL_HASH: begin
-          state        <= HASH_LOAD;
-          return_state <= FILL_CHECK;
-        end
-
-        FILL_CHECK: begin
-          if (tag_match) begin
-            state <= FILL_VICTIM;
-          end else begin
-            state <= FILL_FAIL;
+          FILL_LOOKUP_RESULT: begin
+            if (result_hit) begin
+              fetch_level <= look_level[1:0] - 2'd1;
+              state       <= FILL_FETCH;
+            end else begin
+              look_level <= look_level + 3'd1;
+              state      <= FILL_LOOKUP;
+            end
           end
-        end
 
-        // install the checked record
-        FILL_VICTIM: begin
-          request_op   <= OP_VICTIM;
-          request_set  <= set_index(fetch_level, walk_addr);
-          request_dest <= BUFFER_BLOCK;
-          state        <= MT_REQUEST;
-          return_state <= FILL_INSTALL;
-        end
-
-        FILL_INSTALL: begin
-          victim_set     <= request_set;
-          request_op     <= OP_WRITE;
-          request_way    <= result_way;
-          request_tag    <= block_tag(ctx_region, fetch_level, walk_addr);
-          request_source <= {1'b0, fetch_level};
-          request_dirty  <= 1'b0;
-          state          <= MT_REQUEST;
-          return_state   <= FILL_EVICT;
-        end
-
-        FILL_EVICT: begin
-          if (victim_valid && victim_dirty) begin
-            state <= EVICT_START;
-          end else begin
-            state <= FILL_NEXT;
-          end
-        end
-
-        FILL_NEXT: begin
-          if (fetch_level == 2'd0) begin
-            state <= FILL_END;
-          end else begin
-            fetch_level <= fetch_level - 2'd1;
-            state       <= FILL_FETCH;
-          end
-        end
-
-        // A write-back can change any cached node, so the walk starts again from level 1.
-        FILL_RESUME: begin
-          walk_addr  <= fill_addr;
-          ctx_region <= fill_region;
-          ctx_depth  <= depth_of(region_levels, fill_region);
-          ctx_meta   <= region_meta[28*fill_region +: 28];
-          look_level <= 3'd1;
-          if (fetch_level == 2'd0) begin
-            state <= FILL_END;
-          end else begin
-            state <= FILL_LOOKUP;
-          end
-        end
-
-        FILL_FAIL: begin
-          wk_done         <= 1'b1;
-          wk_error        <= 1'b1;
-          event_fill_fail <= 1'b1;
-          state           <= IDLE;
-        end
-
-        FILL_END: begin
-          wk_done <= 1'b1;
-          state   <= IDLE;
-        end
-
-        // switch to the region of the victim
-        EVICT_START: begin
-          walk_addr   <= victim_address(victim_tag, victim_set);
-          ctx_region  <= victim_tag[26:24];
-          ctx_depth   <= depth_of(region_levels, victim_tag[26:24]);
-          ctx_meta    <= region_meta[28*victim_tag[26:24] +: 28];
-          evict_level <= victim_tag[23:22];
-          look_level  <= {1'b0, victim_tag[23:22]} + 3'd1;
-          if (victim_tag[23:22] > depth_of(region_levels, victim_tag[26:24])) begin
-            state <= EVICT_FAIL;
-          end else begin
-            state <= EVICT_LOOKUP;
-          end
-        end
-
-        EVICT_LOOKUP: begin
-          if (look_level > {1'b0, ctx_depth}) begin
-            anchor_level <= look_level;
-            path_level   <= ctx_depth;
-            state        <= EVICT_FETCH;
-          end else begin
-            request_op   <= OP_LOOKUP;
-            request_set  <= set_index(look_level[1:0], walk_addr);
-            request_tag  <= block_tag(ctx_region, look_level[1:0], walk_addr);
-            request_dest <= look_level;
-            state        <= MT_REQUEST;
-            return_state <= EVICT_LOOKUP_RESULT;
-          end
-        end
-
-        EVICT_LOOKUP_RESULT: begin
-          if (result_hit) begin
-            anchor_level <= look_level;
-            anchor_way   <= result_way;
-            path_level   <= look_level[1:0] - 2'd1;
-            state        <= EVICT_FETCH;
-          end else begin
-            look_level <= look_level + 3'd1;
-            state      <= EVICT_LOOKUP;
-          end
-        end
-
-        // fetch the uncached records above the victim
-        EVICT_FETCH: begin
-          if (path_level == evict_level) begin
-            node_level <= anchor_level;
-            state      <= EVICT_COUNT;
-          end else begin
+          // fetch and check one record
+          FILL_FETCH: begin
             xfer_addr    <= record_addr;
             xfer_mode    <= XFER_RECORD;
-            xfer_buffer  <= {1'b0, path_level};
+            xfer_buffer  <= {1'b0, fetch_level};
             state        <= READ_ADDRESS;
-            return_state <= EVICT_FETCH_PAD;
+            return_state <= FILL_PAD;
           end
-        end
 
-        EVICT_FETCH_PAD: begin
-          if (xfer_error) begin
-            state <= EVICT_FAIL;
-          end else begin
+          FILL_PAD: begin
+            if (xfer_error) begin
+              state <= FILL_FAIL;
+            end else begin
+              aes_kind     <= KIND_RECORD;
+              aes_key      <= 6'd0;
+              aes_major    <= parent_major;
+              aes_minor    <= parent_minor;
+              aes_addr     <= xfer_addr[39:6];
+              state        <= AES_REQUEST;
+              return_state <= FILL_HASH;
+            end
+          end
+
+          FILL_HASH: begin
+            state        <= HASH_LOAD;
+            return_state <= FILL_CHECK;
+          end
+
+          FILL_CHECK: begin
+            if (tag_match) begin
+              state <= FILL_VICTIM;
+            end else begin
+              state <= FILL_FAIL;
+            end
+          end
+
+          // install the checked record
+          FILL_VICTIM: begin
+            request_op   <= OP_VICTIM;
+            request_set  <= set_index(fetch_level, walk_addr);
+            request_dest <= BUFFER_BLOCK;
+            state        <= MT_REQUEST;
+            return_state <= FILL_INSTALL;
+          end
+
+          FILL_INSTALL: begin
+            victim_set     <= request_set;
+            request_op     <= OP_WRITE;
+            request_way    <= result_way;
+            request_tag    <= block_tag(ctx_region, fetch_level, walk_addr);
+            request_source <= {1'b0, fetch_level};
+            request_dirty  <= 1'b0;
+            state          <= MT_REQUEST;
+            return_state   <= FILL_EVICT;
+          end
+
+          FILL_EVICT: begin
+            if (victim_valid && victim_dirty) begin
+              state <= EVICT_START;
+            end else begin
+              state <= FILL_NEXT;
+            end
+          end
+
+          FILL_NEXT: begin
+            if (fetch_level == 2'd0) begin
+              state <= FILL_END;
+            end else begin
+              fetch_level <= fetch_level - 2'd1;
+              state       <= FILL_FETCH;
+            end
+          end
+
+          // A write-back can change any cached node, so the walk starts again from level 1.
+          FILL_RESUME: begin
+            walk_addr  <= fill_addr;
+            ctx_region <= fill_region;
+            ctx_depth  <= depth_of(region_levels, fill_region);
+            ctx_meta   <= region_meta[28*fill_region +: 28];
+            look_level <= 3'd1;
+            if (fetch_level == 2'd0) begin
+              state <= FILL_END;
+            end else begin
+              state <= FILL_LOOKUP;
+            end
+          end
+
+          FILL_FAIL: begin
+            wk_done         <= 1'b1;
+            wk_error        <= 1'b1;
+            event_fill_fail <= 1'b1;
+            state           <= IDLE;
+          end
+
+          FILL_END: begin
+            wk_done <= 1'b1;
+            state   <= IDLE;
+          end
+
+          // switch to the region of the victim
+          EVICT_START: begin
+            walk_addr   <= victim_address(victim_tag, victim_set);
+            ctx_region  <= victim_tag[26:24];
+            ctx_depth   <= depth_of(region_levels, victim_tag[26:24]);
+            ctx_meta    <= region_meta[28*victim_tag[26:24] +: 28];
+            evict_level <= victim_tag[23:22];
+            look_level  <= {1'b0, victim_tag[23:22]} + 3'd1;
+            if (victim_tag[23:22] > depth_of(region_levels, victim_tag[26:24])) begin
+              state <= EVICT_FAIL;
+            end else begin
+              state <= EVICT_LOOKUP;
+            end
+          end
+
+          EVICT_LOOKUP: begin
+            if (look_level > {1'b0, ctx_depth}) begin
+              anchor_level <= look_level;
+              path_level   <= ctx_depth;
+              state        <= EVICT_FETCH;
+            end else begin
+              request_op   <= OP_LOOKUP;
+              request_set  <= set_index(look_level[1:0], walk_addr);
+              request_tag  <= block_tag(ctx_region, look_level[1:0], walk_addr);
+              request_dest <= look_level;
+              state        <= MT_REQUEST;
+              return_state <= EVICT_LOOKUP_RESULT;
+            end
+          end
+
+          EVICT_LOOKUP_RESULT: begin
+            if (result_hit) begin
+              anchor_level <= look_level;
+              anchor_way   <= result_way;
+              path_level   <= look_level[1:0] - 2'd1;
+              state        <= EVICT_FETCH;
+            end else begin
+              look_level <= look_level + 3'd1;
+              state      <= EVICT_LOOKUP;
+            end
+          end
+
+          // fetch the uncached records above the victim
+          EVICT_FETCH: begin
+            if (path_level == evict_level) begin
+              node_level <= anchor_level;
+              state      <= EVICT_COUNT;
+            end else begin
+              xfer_addr    <= record_addr;
+              xfer_mode    <= XFER_RECORD;
+              xfer_buffer  <= {1'b0, path_level};
+              state        <= READ_ADDRESS;
+              return_state <= EVICT_FETCH_PAD;
+            end
+          end
+
+          EVICT_FETCH_PAD: begin
+            if (xfer_error) begin
+              state <= EVICT_FAIL;
+            end else begin
+              aes_kind     <= KIND_RECORD;
+              aes_key      <= 6'd0;
+              aes_major    <= parent_major;
+              aes_minor    <= parent_minor;
+              aes_addr     <= xfer_addr[39:6];
+              state        <= AES_REQUEST;
+              return_state <= EVICT_FETCH_HASH;
+            end
+          end
+
+          EVICT_FETCH_HASH: begin
+            state        <= HASH_LOAD;
+            return_state <= EVICT_FETCH_CHECK;
+          end
+
+          EVICT_FETCH_CHECK: begin
+            if (tag_match) begin
+              path_level <= path_level - 2'd1;
+              state      <= EVICT_FETCH;
+            end else begin
+              state <= EVICT_FAIL;
+            end
+          end
+
+          // advance every minor on the path, top down
+          EVICT_COUNT: begin
+            if (node_level == {1'b0, evict_level}) begin
+              path_level <= anchor_level[1:0] - 2'd1;
+              state      <= EVICT_STORE;
+            end else if (node_level > {1'b0, ctx_depth}) begin
+              node_level <= node_level - 3'd1;
+            end else begin
+              count_child <= port_child;
+              count_minor <= port_minor;
+              state       <= EVICT_BUMP;
+            end
+          end
+
+          EVICT_BUMP: begin
+            if (count_minor == 7'd127) begin
+              event_node_overflow <= 1'b1;
+              remac_active        <= 1'b1;
+              index               <= 6'd0;
+              child_addr          <= with_child(walk_addr, node_level[1:0] - 2'd1, 6'd0);
+              state               <= REMAC_READ;
+            end else begin
+              if (node_level == anchor_level) begin
+                state <= EVICT_ANCHOR_WRITE;
+              end else begin
+                node_level <= node_level - 3'd1;
+                state      <= EVICT_COUNT;
+              end
+            end
+          end
+
+          EVICT_ANCHOR_WRITE: begin
+            request_op     <= OP_WRITE;
+            request_set    <= set_index(anchor_level[1:0], walk_addr);
+            request_way    <= anchor_way;
+            request_tag    <= block_tag(ctx_region, anchor_level[1:0], walk_addr);
+            request_source <= anchor_level;
+            request_dirty  <= 1'b1;
+            node_level     <= node_level - 3'd1;
+            state          <= MT_REQUEST;
+            return_state   <= EVICT_COUNT;
+          end
+
+          // tag and write the records, top down
+          EVICT_STORE: begin
+            xfer_addr    <= record_addr;
+            xfer_buffer  <= (path_level == evict_level) ? BUFFER_BLOCK : {1'b0, path_level};
             aes_kind     <= KIND_RECORD;
             aes_key      <= 6'd0;
             aes_major    <= parent_major;
             aes_minor    <= parent_minor;
-            aes_addr     <= xfer_addr[39:6];
+            aes_addr     <= record_addr[39:6];
             state        <= AES_REQUEST;
-            return_state <= EVICT_FETCH_HASH;
+            return_state <= EVICT_STORE_HASH;
           end
-        end
 
-        EVICT_FETCH_HASH: begin
-          state        <= HASH_LOAD;
-          return_state <= EVICT_FETCH_CHECK;
-        end
-
-        EVICT_FETCH_CHECK: begin
-          if (tag_match) begin
-            path_level <= path_level - 2'd1;
-            state      <= EVICT_FETCH;
-          end else begin
-            state <= EVICT_FAIL;
+          EVICT_STORE_HASH: begin
+            state        <= HASH_LOAD;
+            return_state <= EVICT_STORE_WRITE;
           end
-        end
 
-        // advance every minor on the path, top down
-        EVICT_COUNT: begin
-          if (node_level == {1'b0, evict_level}) begin
-            path_level <= anchor_level[1:0] - 2'd1;
-            state      <= EVICT_STORE;
-          end else if (node_level > {1'b0, ctx_depth}) begin
-            root_wr_valid  <= 1'b1;
-            root_wr_region <= ctx_region;
-            root_wr_value  <= ctx_root + 64'd1;
-            shadow_valid   <= 1'b1;
-            shadow_region  <= ctx_region;
-            shadow_value   <= ctx_root + 64'd1;
-            node_level     <= node_level - 3'd1;
-          end else begin
-            count_child <= port_child;
-            count_minor <= port_minor;
-            state       <= EVICT_BUMP;
+          EVICT_STORE_WRITE: begin
+            write_slot   <= {64'd0, computed_tag};
+            xfer_mode    <= XFER_RECORD;
+            state        <= WRITE_ADDRESS;
+            return_state <= EVICT_STORE_NEXT;
           end
-        end
 
-        EVICT_BUMP: begin
-          if (count_minor == 7'd127) begin
-            event_node_overflow <= 1'b1;
-            remac_active        <= 1'b1;
-            index               <= 6'd0;
-            child_addr          <= with_child(walk_addr, node_level[1:0] - 2'd1, 6'd0);
-            state               <= REMAC_READ;
-          end else begin
-            if (node_level == anchor_level) begin
-              state <= EVICT_ANCHOR_WRITE;
+          EVICT_STORE_NEXT: begin
+            if (path_level == evict_level) begin
+              state <= FILL_RESUME;
             end else begin
-              node_level <= node_level - 3'd1;
-              state      <= EVICT_COUNT;
+              path_level <= path_level - 2'd1;
+              state      <= EVICT_STORE;
             end
           end
-        end
 
-        EVICT_ANCHOR_WRITE: begin
-          request_op     <= OP_WRITE;
-          request_set    <= set_index(anchor_level[1:0], walk_addr);
-          request_way    <= anchor_way;
-          request_tag    <= block_tag(ctx_region, anchor_level[1:0], walk_addr);
-          request_source <= anchor_level;
-          request_dirty  <= 1'b1;
-          node_level     <= node_level - 3'd1;
-          state          <= MT_REQUEST;
-          return_state   <= EVICT_COUNT;
-        end
-
-        // tag and write the records, top down
-        EVICT_STORE: begin
-          xfer_addr    <= record_addr;
-          xfer_buffer  <= (path_level == evict_level) ? BUFFER_BLOCK : {1'b0, path_level};
-          aes_kind     <= KIND_RECORD;
-          aes_key      <= 6'd0;
-          aes_major    <= parent_major;
-          aes_minor    <= parent_minor;
-          aes_addr     <= record_addr[39:6];
-          state        <= AES_REQUEST;
-          return_state <= EVICT_STORE_HASH;
-        end
-
-        EVICT_STORE_HASH: begin
-          state        <= HASH_LOAD;
-          return_state <= EVICT_STORE_WRITE;
-        end
-
-        EVICT_STORE_WRITE: begin
-          write_slot   <= {64'd0, computed_tag};
-          xfer_mode    <= XFER_RECORD;
-          state        <= WRITE_ADDRESS;
-          return_state <= EVICT_STORE_NEXT;
-        end
-
-        EVICT_STORE_NEXT: begin
-          if (path_level == evict_level) begin
-            state <= FILL_RESUME;
-          end else begin
-            path_level <= path_level - 2'd1;
-            state      <= EVICT_STORE;
+          // A record above the victim failed its check, so the victim is dropped.
+          EVICT_FAIL: begin
+            event_meta_write_error <= 1'b1;
+            state                  <= FILL_RESUME;
           end
-        end
 
-        // A record above the victim failed its check, so the victim is dropped.
-        EVICT_FAIL: begin
-          event_meta_write_error <= 1'b1;
-          state                  <= FILL_RESUME;
-        end
-
-        // retag the 64 children of node_level
-        REMAC_READ: begin
-          xfer_addr    <= record_addr;
-          xfer_mode    <= XFER_RECORD;
-          xfer_buffer  <= BUFFER_LINE;
-          state        <= READ_ADDRESS;
-          return_state <= REMAC_PAD_OLD;
-        end
-
-        REMAC_PAD_OLD: begin
-          if (xfer_error) begin
-            state <= REMAC_FAIL;
-          end else begin
-            aes_kind     <= KIND_RECORD;
-            aes_key      <= 6'd0;
-            aes_major    <= port_major;
-            aes_minor    <= port_minor;
-            aes_addr     <= xfer_addr[39:6];
-            state        <= AES_REQUEST;
-            return_state <= REMAC_HASH;
-          end
-        end
-
-        REMAC_HASH: begin
-          xfer_buffer  <= BUFFER_LINE;
-          state        <= HASH_LOAD;
-          return_state <= REMAC_CHECK;
-        end
-
-        REMAC_CHECK: begin
-          if (tag_match) begin
-            state <= REMAC_PAD_NEW;
-          end else begin
-            state <= REMAC_FAIL;
-          end
-        end
-
-        REMAC_PAD_NEW: begin
-          aes_major    <= port_major + 64'd1;
-          aes_minor    <= 7'd0;
-          state        <= AES_REQUEST;
-          return_state <= REMAC_WRITE;
-        end
-
-        REMAC_WRITE: begin
-          write_slot   <= {64'd0, computed_tag};
-          xfer_addr    <= xfer_addr | 40'h40;
-          xfer_mode    <= XFER_SLOT;
-          state        <= WRITE_ADDRESS;
-          return_state <= REMAC_NEXT;
-        end
-
-        REMAC_FAIL: begin
-          event_reencrypt_fail <= 1'b1;
-          state                <= REMAC_NEXT;
-        end
-
-        REMAC_NEXT: begin
-          if (index == 6'd63) begin
-            remac_active    <= 1'b0;
-            state           <= EVICT_COUNT;
-          end else begin
-            index      <= index + 6'd1;
-            child_addr <= with_child(child_addr, node_level[1:0] - 2'd1, index + 6'd1);
-            state      <= REMAC_READ;
-          end
-        end
-
-        // page re-encryption
-        PAGE_WAIT: begin
-          if (!page_busy) begin
-            state <= PAGE_LOOKUP;
-          end
-        end
-
-        PAGE_LOOKUP: begin
-          request_op   <= OP_LOOKUP;
-          request_set  <= set_index(2'd0, walk_addr);
-          request_tag  <= block_tag(ctx_region, 2'd0, walk_addr);
-          request_dest <= BUFFER_BLOCK;
-          state        <= MT_REQUEST;
-          return_state <= PAGE_LOOKUP_RESULT;
-        end
-
-        PAGE_LOOKUP_RESULT: begin
-          index <= 6'd0;
-          if (result_hit) begin
-            state <= PAGE_LINE;
-          end else begin
-            state <= PAGE_MISS;
-          end
-        end
-
-        PAGE_LINE: begin
-          count_minor <= port_minor;
-          line_addr   <= {walk_addr[39:12], index, 6'd0};
-          if (port_minor == 7'd0) begin
-            state <= PAGE_NEXT;
-          end else begin
-            xfer_addr    <= {walk_addr[39:12], index, 6'd0};
-            xfer_mode    <= XFER_LINE;
+          // retag the 64 children of node_level
+          REMAC_READ: begin
+            xfer_addr    <= record_addr;
+            xfer_mode    <= XFER_RECORD;
             xfer_buffer  <= BUFFER_LINE;
             state        <= READ_ADDRESS;
-            return_state <= PAGE_SLOT;
+            return_state <= REMAC_PAD_OLD;
           end
-        end
 
-        PAGE_SLOT: begin
-          line_error   <= xfer_error;
-          xfer_addr    <= slot_address(ctx_meta, ctx_depth, line_addr);
-          xfer_mode    <= XFER_SLOT;
-          state        <= READ_ADDRESS;
-          return_state <= PAGE_OLD;
-        end
+          REMAC_PAD_OLD: begin
+            if (xfer_error) begin
+              state <= REMAC_FAIL;
+            end else begin
+              aes_kind     <= KIND_RECORD;
+              aes_key      <= 6'd0;
+              aes_major    <= port_major;
+              aes_minor    <= port_minor;
+              aes_addr     <= xfer_addr[39:6];
+              state        <= AES_REQUEST;
+              return_state <= REMAC_HASH;
+            end
+          end
 
-        PAGE_OLD: begin
-          if (line_error || xfer_error) begin
-            state <= PAGE_FAIL;
-          end else begin
-            aes_kind     <= KIND_LINE;
-            aes_key      <= slot[69:64];
-            aes_major    <= port_major;
-            aes_minor    <= count_minor;
-            aes_addr     <= line_addr[39:6];
+          REMAC_HASH: begin
+            xfer_buffer  <= BUFFER_LINE;
+            state        <= HASH_LOAD;
+            return_state <= REMAC_CHECK;
+          end
+
+          REMAC_CHECK: begin
+            if (tag_match) begin
+              state <= REMAC_PAD_NEW;
+            end else begin
+              state <= REMAC_FAIL;
+            end
+          end
+
+          REMAC_PAD_NEW: begin
+            aes_major    <= port_major + 64'd1;
+            aes_minor    <= 7'd0;
             state        <= AES_REQUEST;
-            return_state <= PAGE_HASH_OLD;
+            return_state <= REMAC_WRITE;
           end
-        end
 
-        PAGE_HASH_OLD: begin
-          xfer_buffer  <= BUFFER_LINE;
-          state        <= HASH_LOAD;
-          return_state <= PAGE_CHECK;
-        end
-
-        PAGE_CHECK: begin
-          if (tag_match) begin
-            state <= PAGE_DECRYPT;
-          end else begin
-            state <= PAGE_FAIL;
+          REMAC_WRITE: begin
+            write_slot   <= {64'd0, computed_tag};
+            xfer_addr    <= xfer_addr | 40'h40;
+            xfer_mode    <= XFER_SLOT;
+            state        <= WRITE_ADDRESS;
+            return_state <= REMAC_NEXT;
           end
-        end
 
-        // Run the old job again with its keystream applied, because no keystream buffer is kept.
-        PAGE_DECRYPT: begin
-          aes_apply    <= 1'b1;
-          state        <= AES_REQUEST;
-          return_state <= PAGE_NEW;
-        end
-
-        PAGE_NEW: begin
-          aes_apply    <= 1'b1;
-          aes_major    <= aes_major + 64'd1;
-          aes_minor    <= 7'd1;
-          state        <= AES_REQUEST;
-          return_state <= PAGE_ENCRYPT;
-        end
-
-        PAGE_ENCRYPT: begin
-          state        <= HASH_LOAD;
-          return_state <= PAGE_WRITE_LINE;
-        end
-
-        PAGE_WRITE_LINE: begin
-          write_slot   <= {58'd0, aes_key, computed_tag};
-          xfer_addr    <= line_addr;
-          xfer_mode    <= XFER_LINE;
-          xfer_buffer  <= BUFFER_LINE;
-          state        <= WRITE_ADDRESS;
-          return_state <= PAGE_WRITE_SLOT;
-        end
-
-        PAGE_WRITE_SLOT: begin
-          xfer_addr    <= slot_address(ctx_meta, ctx_depth, line_addr);
-          xfer_mode    <= XFER_SLOT;
-          state        <= WRITE_ADDRESS;
-          return_state <= PAGE_NEXT;
-        end
-
-        PAGE_FAIL: begin
-          event_reencrypt_fail <= 1'b1;
-          state                <= PAGE_NEXT;
-        end
-
-        PAGE_NEXT: begin
-          index <= index + 6'd1;
-          if (index == 6'd63) begin
-            state <= PAGE_STORE;
-          end else begin
-            state <= PAGE_LINE;
+          REMAC_FAIL: begin
+            event_reencrypt_fail <= 1'b1;
+            state                <= REMAC_NEXT;
           end
-        end
 
-        PAGE_STORE: begin
-          state <= PAGE_WRITE_BLOCK;
-        end
+          REMAC_NEXT: begin
+            if (index == 6'd63) begin
+              remac_active    <= 1'b0;
+              state           <= EVICT_COUNT;
+            end else begin
+              index      <= index + 6'd1;
+              child_addr <= with_child(child_addr, node_level[1:0] - 2'd1, index + 6'd1);
+              state      <= REMAC_READ;
+            end
+          end
 
-        PAGE_WRITE_BLOCK: begin
-          request_op     <= OP_WRITE;
-          request_set    <= set_index(2'd0, walk_addr);
-          request_way    <= page_way;
-          request_tag    <= block_tag(ctx_region, 2'd0, walk_addr);
-          request_source <= BUFFER_BLOCK;
-          request_dirty  <= 1'b1;
-          state          <= MT_REQUEST;
-          return_state   <= PAGE_END;
-        end
+          // page re-encryption
+          PAGE_WAIT: begin
+            if (!page_busy) begin
+              state <= PAGE_LOOKUP;
+            end
+          end
 
-        PAGE_END: begin
-          wk_done <= 1'b1;
-          state   <= IDLE;
-        end
+          PAGE_LOOKUP: begin
+            request_op   <= OP_LOOKUP;
+            request_set  <= set_index(2'd0, walk_addr);
+            request_tag  <= block_tag(ctx_region, 2'd0, walk_addr);
+            request_dest <= BUFFER_BLOCK;
+            state        <= MT_REQUEST;
+            return_state <= PAGE_LOOKUP_RESULT;
+          end
 
-        PAGE_MISS: begin
-          wk_done  <= 1'b1;
-          wk_error <= 1'b1;
-          state    <= IDLE;
-        end
+          PAGE_LOOKUP_RESULT: begin
+            index <= 6'd0;
+            if (result_hit) begin
+              state <= PAGE_LINE;
+            end else begin
+              state <= PAGE_MISS;
+            end
+          end
 
-        // region initialisation
-        INIT_INVALIDATE: begin
-          request_op   <= OP_INVALIDATE;
-          request_tag  <= {1'b0, ctx_region, 24'd0};
-          state        <= MT_REQUEST;
-          return_state <= INIT_ROOT;
-        end
+          PAGE_LINE: begin
+            count_minor <= port_minor;
+            line_addr   <= {walk_addr[39:12], index, 6'd0};
+            if (port_minor == 7'd0) begin
+              state <= PAGE_NEXT;
+            end else begin
+              xfer_addr    <= {walk_addr[39:12], index, 6'd0};
+              xfer_mode    <= XFER_LINE;
+              xfer_buffer  <= BUFFER_LINE;
+              state        <= READ_ADDRESS;
+              return_state <= PAGE_SLOT;
+            end
+          end
 
-        INIT_ROOT: begin
-          root_wr_valid  <= 1'b1;
-          root_wr_region <= ctx_region;
-          root_wr_value  <= ctx_root + 64'd1;
-          shadow_valid   <= 1'b1;
-          shadow_region  <= ctx_region;
-          shadow_value   <= ctx_root + 64'd1;
-          fetch_level    <= 2'd0;
-          block_count    <= '0;
-          walk_addr      <= '0;
-          state          <= INIT_PAD;
-        end
+          PAGE_SLOT: begin
+            line_error   <= xfer_error;
+            xfer_addr    <= slot_address(ctx_meta, ctx_depth, line_addr);
+            xfer_mode    <= XFER_SLOT;
+            state        <= READ_ADDRESS;
+            return_state <= PAGE_OLD;
+          end
 
-        INIT_PAD: begin
-          xfer_addr    <= record_addr;
-          aes_kind     <= KIND_RECORD;
-          aes_key      <= 6'd0;
-          aes_major    <= (fetch_level == ctx_depth) ? ctx_root : 64'd0;
-          aes_minor    <= 7'd0;
-          aes_addr     <= record_addr[39:6];
-          state        <= AES_REQUEST;
-          return_state <= INIT_WRITE;
-        end
+          PAGE_OLD: begin
+            if (line_error || xfer_error) begin
+              state <= PAGE_FAIL;
+            end else begin
+              aes_kind     <= KIND_LINE;
+              aes_key      <= slot[69:64];
+              aes_major    <= port_major;
+              aes_minor    <= count_minor;
+              aes_addr     <= line_addr[39:6];
+              state        <= AES_REQUEST;
+              return_state <= PAGE_HASH_OLD;
+            end
+          end
 
-        // The hash of an all-zero block is zero, so the tag is the pad.
-        INIT_WRITE: begin
-          write_slot   <= {64'd0, pad};
-          xfer_mode    <= XFER_RECORD;
-          xfer_buffer  <= BUFFER_ZERO;
-          state        <= WRITE_ADDRESS;
-          return_state <= INIT_NEXT;
-        end
+          PAGE_HASH_OLD: begin
+            xfer_buffer  <= BUFFER_LINE;
+            state        <= HASH_LOAD;
+            return_state <= PAGE_CHECK;
+          end
 
-        INIT_NEXT: begin
-          if (block_count == level_blocks) begin
+          PAGE_CHECK: begin
+            if (tag_match) begin
+              state <= PAGE_DECRYPT;
+            end else begin
+              state <= PAGE_FAIL;
+            end
+          end
+
+          // Run the old job again with its keystream applied, because no keystream buffer is kept.
+          PAGE_DECRYPT: begin
+            aes_apply    <= 1'b1;
+            state        <= AES_REQUEST;
+            return_state <= PAGE_NEW;
+          end
+
+          PAGE_NEW: begin
+            aes_apply    <= 1'b1;
+            aes_major    <= aes_major + 64'd1;
+            aes_minor    <= 7'd1;
+            state        <= AES_REQUEST;
+            return_state <= PAGE_ENCRYPT;
+          end
+
+          PAGE_ENCRYPT: begin
+            state        <= HASH_LOAD;
+            return_state <= PAGE_WRITE_LINE;
+          end
+
+          PAGE_WRITE_LINE: begin
+            write_slot   <= {58'd0, aes_key, computed_tag};
+            xfer_addr    <= line_addr;
+            xfer_mode    <= XFER_LINE;
+            xfer_buffer  <= BUFFER_LINE;
+            state        <= WRITE_ADDRESS;
+            return_state <= PAGE_WRITE_SLOT;
+          end
+
+          PAGE_WRITE_SLOT: begin
+            xfer_addr    <= slot_address(ctx_meta, ctx_depth, line_addr);
+            xfer_mode    <= XFER_SLOT;
+            state        <= WRITE_ADDRESS;
+            return_state <= PAGE_NEXT;
+          end
+
+          PAGE_FAIL: begin
+            event_reencrypt_fail <= 1'b1;
+            state                <= PAGE_NEXT;
+          end
+
+          PAGE_NEXT: begin
+            index <= index + 6'd1;
+            if (index == 6'd63) begin
+              state <= PAGE_STORE;
+            end else begin
+              state <= PAGE_LINE;
+            end
+          end
+
+          PAGE_STORE: begin
+            state <= PAGE_WRITE_BLOCK;
+          end
+
+          PAGE_WRITE_BLOCK: begin
+            request_op     <= OP_WRITE;
+            request_set    <= set_index(2'd0, walk_addr);
+            request_way    <= page_way;
+            request_tag    <= block_tag(ctx_region, 2'd0, walk_addr);
+            request_source <= BUFFER_BLOCK;
+            request_dirty  <= 1'b1;
+            state          <= MT_REQUEST;
+            return_state   <= PAGE_END;
+          end
+
+          PAGE_END: begin
+            wk_done <= 1'b1;
+            state   <= IDLE;
+          end
+
+          PAGE_MISS: begin
+            wk_done  <= 1'b1;
+            wk_error <= 1'b1;
+            state    <= IDLE;
+          end
+
+          // region initialisation
+          INIT_INVALIDATE: begin
+            request_op   <= OP_INVALIDATE;
+            request_tag  <= {1'b0, ctx_region, 24'd0};
+            state        <= MT_REQUEST;
+            return_state <= INIT_ROOT;
+          end
+
+          INIT_ROOT: begin
+            fetch_level <= 2'd0;
             block_count <= '0;
             walk_addr   <= '0;
-            fetch_level <= fetch_level + 2'd1;
-            if (fetch_level == ctx_depth) begin
-              state <= INIT_END;
+            state       <= INIT_PAD;
+          end
+
+          INIT_PAD: begin
+            xfer_addr    <= record_addr;
+            aes_kind     <= KIND_RECORD;
+            aes_key      <= 6'd0;
+            aes_major    <= (fetch_level == ctx_depth) ? ctx_root_q : 64'd0;
+            aes_minor    <= 7'd0;
+            aes_addr     <= record_addr[39:6];
+            state        <= AES_REQUEST;
+            return_state <= INIT_WRITE;
+          end
+
+          // The hash of an all-zero block is zero, so the tag is the pad.
+          INIT_WRITE: begin
+            write_slot   <= {64'd0, pad};
+            xfer_mode    <= XFER_RECORD;
+            xfer_buffer  <= BUFFER_ZERO;
+            state        <= WRITE_ADDRESS;
+            return_state <= INIT_NEXT;
+          end
+
+          INIT_NEXT: begin
+            if (block_count == level_blocks) begin
+              block_count <= '0;
+              walk_addr   <= '0;
+              fetch_level <= fetch_level + 2'd1;
+              if (fetch_level == ctx_depth) begin
+                state <= INIT_END;
+              end else begin
+                state <= INIT_PAD;
+              end
             end else begin
+              block_count <= block_count + 18'd1;
+              case (fetch_level)
+                2'd0:    walk_addr <= {10'd0, block_count + 18'd1, 12'd0};
+                2'd1:    walk_addr <= {4'd0, block_count + 18'd1, 18'd0};
+                default: walk_addr <= {block_count[15:0] + 16'd1, 24'd0};
+              endcase
               state <= INIT_PAD;
             end
-          end else begin
-            block_count <= block_count + 18'd1;
-            case (fetch_level)
-              2'd0:    walk_addr <= {10'd0, block_count + 18'd1, 12'd0};
-              2'd1:    walk_addr <= {4'd0, block_count + 18'd1, 18'd0};
-              default: walk_addr <= {block_count[15:0] + 16'd1, 24'd0};
-            endcase
-            state <= INIT_PAD;
           end
-        end
 
-        INIT_END: begin
-          init_done <= 1'b1;
-          state     <= IDLE;
-        end
+          INIT_END: begin
+            init_done <= 1'b1;
+            state     <= IDLE;
+          end
 
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+
+      // arm the shadow with every root write
+      if (root_write) begin
+        root_wr_valid <= 1'b1;
+        shadow_valid  <= 1'b1;
+        shadow_match  <= 1'b0;
+      end
+    end
+  end
+
+  // Write the root from root_next, which trails ctx_root by two cycles. Both writers are entered with ctx_root
+  // already stable for that long.
+  always_ff @(posedge clk) begin
+    root_next <= ctx_root_q + 64'd1;
+    if (root_write) begin
+      root_wr_region <= ctx_region;
+      root_wr_value  <= root_next;
+      shadow_region  <= ctx_region;
+      shadow_value   <= root_next;
     end
   end
 
@@ -1354,8 +1450,8 @@ module mee_tree_walker #(
   logic cache_load;
 
   assign read_beat  = state == READ_DATA && wd_r_valid && xfer_mode != XFER_SLOT && xfer_beat != 3'd4;
-  assign cache_load = state == MT_WAIT && mt_done
-                      && (request_op == OP_VICTIM || (request_op == OP_LOOKUP && mt_hit));
+  assign cache_load = state == MT_WAIT && mt_done_q
+                      && (request_op == OP_VICTIM || (request_op == OP_LOOKUP && mt_hit_q));
 
   // keystream block from the lanes for each beat of the line buffer
   logic [3:0]       keystream_hit;
@@ -1383,11 +1479,11 @@ module mee_tree_walker #(
     if (state == EVICT_BUMP) begin
       block_next = node_bumped;
     end else if (state == REMAC_NEXT) begin
-      block_next = overflowed(port_block);
+      block_next = overflowed(port_major + 64'd1);
     end else if (state == PAGE_STORE) begin
-      block_next = renewed(port_block);
+      block_next = renewed(port_block, port_major + 64'd1);
     end else begin
-      block_next = mt_data_out;
+      block_next = mt_data_q;
     end
     for (int j = 0; j < 4; j++) begin
       if (read_beat) begin
@@ -1396,9 +1492,9 @@ module mee_tree_walker #(
     end
     for (int b = 0; b < 5; b++) begin
       block_load[b] = (cache_load && request_dest == 3'(b))
-                      || (state == EVICT_BUMP && count_minor != 7'd127 && node_level == 3'(b))
-                      || (state == REMAC_NEXT && index == 6'd63 && node_level == 3'(b))
-                      || (state == PAGE_STORE && b == 4);
+                      || (state == EVICT_BUMP && port_settled && count_minor != 7'd127 && node_level == 3'(b))
+                      || (state == REMAC_NEXT && port_settled && index == 6'd63 && node_level == 3'(b))
+                      || (state == PAGE_STORE && port_settled && b == 4);
     end
   end
 
@@ -1454,8 +1550,18 @@ module mee_tree_walker #(
   assign mt_set   = request_set;
   assign mt_way   = request_way;
   assign mt_tag   = request_tag;
-  assign mt_data  = port_block;
   assign mt_dirty = request_dirty;
+
+  always_comb begin
+    case (request_source)
+      3'd0:    mt_data = buffer[0];
+      3'd1:    mt_data = buffer[1];
+      3'd2:    mt_data = buffer[2];
+      3'd3:    mt_data = buffer[3];
+      3'd4:    mt_data = buffer[4];
+      default: mt_data = '0;
+    endcase
+  end
 
   // d2d master
   assign wd_ar_valid = state == READ_ADDRESS;

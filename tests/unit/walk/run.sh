@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/h_walk"
+build="${BUILD_DIR:-$root/build/h_walk}"
 mkdir -p "$build"
 
 echo "walk: lint"
