@@ -1,0 +1,65 @@
+Epsomite-MEE runs
+=================
+
+Each row is one run of the flow on the full-size ``mee``. Times are at the SS corner at 909 ps, with ideal clocks,
+5% derates and 27 ps of setup uncertainty. A dash means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - standard-cell area (um2)
+     - cells
+   * - r01
+     - table S-box
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24,269
+     - 211,372
+   * - r02
+     - composite S-box
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22,862
+     - 193,039
+   * - r03
+     - as r02
+     - detailed placement (repair_design only)
+     - -1,099
+     - -3,787,602
+     - 9.6
+     - \-
+     - \-
+     - 24,699 at the start of placement, 31,834 after placement
+     - 196,208
+   * - r04
+     - as r02
+     - placement timing repair
+     - -653
+     - -3,146,509
+     - 0.0 (after hold repair)
+     - \-
+     - \-
+     - +0.1% over r03
+     - r03 plus 176 buffers
+
+Records
+-------
+
+- ``r01_r02_synthesis.rst``: the first full synthesis and the S-box change
+- ``r03_placement.rst``: the first placement and its worst paths, and the timing repair that followed (r04)
