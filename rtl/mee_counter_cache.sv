@@ -54,14 +54,18 @@ module mee_counter_cache (
 
   // Write the field through a decoded loop. Yosys lowers a variable-base part-select write into a shift by a
   // negative amount, and Verilator reads that shift wrongly in the netlist Yosys writes.
-  function automatic logic [255:0] with_minor(input logic [255:0] half, input logic [4:0] index,
+  function automatic logic [255:0] with_minor(input logic [255:0] half, input logic [31:0] select,
                                               input logic [6:0] minor);
     with_minor = half;
     for (int i = 0; i < 32; i++) begin
-      if (index == 5'(i)) begin
+      if (select[i]) begin
         with_minor[32 + 7 * i +: 7] = minor;
       end
     end
+  endfunction
+
+  function automatic logic [6:0] minor_step(input logic [6:0] minor);
+    minor_step = (minor == 7'd127) ? 7'd127 : minor + 7'd1;
   endfunction
 
   function automatic logic [1:0] plru_victim(input logic [2:0] tree);
@@ -100,6 +104,9 @@ module mee_counter_cache (
   // store buffer
   logic [STORE_ENTRIES-1:0]          buffer_valid;
   logic [STORE_ENTRIES-1:0]          buffer_dirty;
+  logic [STORE_ENTRIES-1:0]          buffer_drained;
+  logic [STORE_ENTRIES-1:0]          buffer_written;
+  logic [STORE_ENTRIES-1:0]          drain_waiting;
   logic [STORE_ENTRIES-1:0][5:0]     buffer_set;
   logic [STORE_ENTRIES-1:0][1:0]     buffer_way;
   logic [STORE_ENTRIES-1:0]          buffer_half;
@@ -111,12 +118,14 @@ module mee_counter_cache (
   logic [5:0]  s2_set;
   logic        s2_half;
   logic [4:0]  s2_index;
+  logic [31:0] s2_select;
 
   // per-way registers of cycle 1
   logic [3:0]         way_match;
   logic [3:0][2:0]    way_region;
   logic [3:0][63:0]   way_major;
   logic [3:0][6:0]    way_minor;
+  logic [3:0][6:0]    way_minor_step;
   logic [3:0][255:0]  way_half;
 
   // maintenance state
@@ -162,17 +171,19 @@ module mee_counter_cache (
   end
 
   // pick the store buffer entry to drain
+  assign drain_waiting = buffer_dirty & ~buffer_drained;
+
   always_comb begin
     drain_entry = '0;
     for (int e = STORE_ENTRIES - 1; e >= 0; e--) begin
-      if (buffer_dirty[e]) begin
+      if (drain_waiting[e]) begin
         drain_entry = 2'(e);
       end
     end
   end
 
   // Drain only in a cycle that leaves the macro port free. A lookup in cycle 0 always wins.
-  assign drain = !lookup_valid && !mt_port && (|buffer_dirty);
+  assign drain = !lookup_valid && !mt_port && (|drain_waiting);
 
   // drive the macro address
   always_comb begin
@@ -272,6 +283,8 @@ module mee_counter_cache (
       s2_set   <= s1_set;
       s2_half  <= s1_half;
       s2_index <= s1_index;
+      // decode the minor position a cycle ahead of the increment
+      s2_select <= 32'd1 << s1_index;
     end
   end
 
@@ -294,7 +307,10 @@ module mee_counter_cache (
       for (int w = 0; w < 4; w++) begin
         way_region[w] <= macro_rtag[w][26:24];
         way_major[w]  <= {macro_rdata[2 * w + 1][31:0], macro_rdata[2 * w][31:0]};
-        way_minor[w]  <= minor_of(macro_rdata[2 * w + s1_half], s1_index);
+        way_minor[w]  <= s1_half ? minor_of(macro_rdata[2 * w + 1], s1_index) : minor_of(macro_rdata[2 * w], s1_index);
+        // Increment every way's minor here, where the macro read leaves slack, so that cycle 2 only selects it.
+        way_minor_step[w] <= minor_step(s1_half ? minor_of(macro_rdata[2 * w + 1], s1_index)
+                                                : minor_of(macro_rdata[2 * w], s1_index));
       end
     end
   end
@@ -332,6 +348,8 @@ module mee_counter_cache (
   logic                     buffer_forward;
   logic [255:0]             base_half;
   logic [6:0]               way_minor_hit;
+  logic [6:0]               way_step_hit;
+  logic [6:0]               buffer_step_hit;
   logic [6:0]               buffer_minor_hit;
 
   always_comb begin
@@ -344,12 +362,16 @@ module mee_counter_cache (
 
   always_comb begin
     way_minor_hit = '0;
+    way_step_hit  = '0;
     for (int w = 0; w < 4; w++) begin
       way_minor_hit = way_minor_hit | (way_minor[w] & {7{hit_way[w]}});
+      way_step_hit  = way_step_hit | (way_minor_step[w] & {7{hit_way[w]}});
     end
     buffer_minor_hit = '0;
+    buffer_step_hit  = '0;
     for (int e = 0; e < STORE_ENTRIES; e++) begin
       buffer_minor_hit = buffer_minor_hit | (minor_of(buffer_data[e], s2_index) & {7{buffer_hit[e]}});
+      buffer_step_hit  = buffer_step_hit | (minor_step(minor_of(buffer_data[e], s2_index)) & {7{buffer_hit[e]}});
     end
   end
 
@@ -380,8 +402,8 @@ module mee_counter_cache (
 
   assign touch       = lookup_keep && lookup_hit;
   assign store_write = touch && s2_write;
-  assign store_minor = (lookup_minor == 7'd127) ? 7'd127 : lookup_minor + 7'd1;
-  assign store_half  = with_minor(base_half, s2_index, store_minor);
+  assign store_minor = buffer_forward ? buffer_step_hit : way_step_hit;
+  assign store_half  = with_minor(base_half, s2_select, store_minor);
 
   always_comb begin
     alloc_entry = '0;
@@ -406,6 +428,24 @@ module mee_counter_cache (
   assign store_ready   = alloc_count > 3'(store_pending);
 
   // update the store buffer
+  always_comb begin
+    for (int e = 0; e < STORE_ENTRIES; e++) begin
+      buffer_written[e] = store_write && (buffer_forward ? buffer_hit[e] : alloc_entry == 2'(e));
+    end
+  end
+
+  // Clear a drained entry's dirty flop a cycle after the macro write, so that the AR valid, which decides the
+  // drain, reaches only the macro pins. An entry written again in the drain cycle stays dirty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_drained <= '0;
+    end else begin
+      for (int e = 0; e < STORE_ENTRIES; e++) begin
+        buffer_drained[e] <= drain && drain_entry == 2'(e) && !buffer_written[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= '0;
@@ -413,29 +453,25 @@ module mee_counter_cache (
     end else if (mt_accept) begin
       buffer_valid <= '0;
     end else begin
-      if (drain) begin
-        buffer_dirty[drain_entry] <= 1'b0;
-      end
-      if (store_write) begin
-        for (int e = 0; e < STORE_ENTRIES; e++) begin
-          if (buffer_forward ? buffer_hit[e] : alloc_entry == 2'(e)) begin
-            buffer_valid[e] <= 1'b1;
-            buffer_dirty[e] <= 1'b1;
-          end
+      for (int e = 0; e < STORE_ENTRIES; e++) begin
+        if (buffer_drained[e]) begin
+          buffer_dirty[e] <= 1'b0;
+        end
+        if (buffer_written[e]) begin
+          buffer_valid[e] <= 1'b1;
+          buffer_dirty[e] <= 1'b1;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store_write) begin
-      for (int e = 0; e < STORE_ENTRIES; e++) begin
-        if (buffer_forward ? buffer_hit[e] : alloc_entry == 2'(e)) begin
-          buffer_set[e]  <= s2_set;
-          buffer_way[e]  <= lookup_way;
-          buffer_half[e] <= s2_half;
-          buffer_data[e] <= store_half;
-        end
+    for (int e = 0; e < STORE_ENTRIES; e++) begin
+      if (buffer_written[e]) begin
+        buffer_set[e]  <= s2_set;
+        buffer_way[e]  <= lookup_way;
+        buffer_half[e] <= s2_half;
+        buffer_data[e] <= store_half;
       end
     end
   end

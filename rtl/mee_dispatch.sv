@@ -143,7 +143,6 @@ module mee_dispatch (
   logic        squash;
   logic        can_issue;
   logic        replay_issue;
-  logic        noc_issue;
   logic        issue;
   request_t    source;
 
@@ -155,9 +154,11 @@ module mee_dispatch (
   assign can_issue = !wk_busy && !squash && store_ready && ja_ready;
 
   assign req_ready    = can_issue && replay_count == 2'd0;
-  assign noc_issue    = req_valid && req_ready;
   assign replay_issue = can_issue && replay_count != 2'd0 && replay_state == REPLAY_RUN;
-  assign issue        = noc_issue || replay_issue;
+
+  // Form the issue as one select on the replay count, so that an AR valid from the port passes two gates before
+  // it steers the macro address.
+  assign issue = can_issue && (replay_count != 2'd0 ? replay_state == REPLAY_RUN : req_valid);
 
   // select the request of cycle 0
   always_comb begin

@@ -416,12 +416,6 @@ module mee_noc_slave #(
       aw_bad     <= 1'b0;
       w_index    <= '0;
       done_valid <= 1'b0;
-      done_entry <= '0;
-      done_addr  <= '0;
-      done_id    <= '0;
-      done_key   <= '0;
-      done_len   <= '0;
-      done_bad   <= 1'b0;
     end else begin
       if (aw_handshake) begin
         w_busy   <= 1'b1;
@@ -442,17 +436,31 @@ module mee_noc_slave #(
         if (noc_wlast) begin
           w_busy     <= 1'b0;
           done_valid <= 1'b1;
-          done_entry <= aw_entry;
-          done_addr  <= aw_addr;
-          done_id    <= aw_id;
-          done_key   <= aw_key;
-          done_len   <= aw_len;
-          done_bad   <= aw_bad || w_beat_bad;
         end
       end
       if (wq_push) begin
         done_valid <= 1'b0;
       end
+    end
+  end
+
+  // Copy the AW fields while no finished write waits, so that wlast enables only done_valid. The fields
+  // cannot change between the last beat and the push, because the next AW waits for done_valid to fall.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_entry <= '0;
+      done_addr  <= '0;
+      done_id    <= '0;
+      done_key   <= '0;
+      done_len   <= '0;
+      done_bad   <= 1'b0;
+    end else if (!done_valid) begin
+      done_entry <= aw_entry;
+      done_addr  <= aw_addr;
+      done_id    <= aw_id;
+      done_key   <= aw_key;
+      done_len   <= aw_len;
+      done_bad   <= aw_bad || w_beat_bad;
     end
   end
 
@@ -669,15 +677,18 @@ module mee_noc_slave #(
   // answer writes in AW order
   assign b_pick_load  = !b_pick_valid && write_order_count != '0;
   assign b_start      = b_pick_valid && resp_done[b_pick] && (!noc_bvalid || noc_bready);
-  assign free_b_valid = b_start;
-  assign free_b_entry = b_pick;
 
+  // Free the entry a cycle after its B response starts, so that bready reaches no entry decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      noc_bvalid <= 1'b0;
-      noc_bid    <= '0;
-      noc_bresp  <= '0;
+      noc_bvalid   <= 1'b0;
+      noc_bid      <= '0;
+      noc_bresp    <= '0;
+      free_b_valid <= 1'b0;
+      free_b_entry <= '0;
     end else begin
+      free_b_valid <= b_start;
+      free_b_entry <= b_pick;
       if (b_start) begin
         noc_bvalid <= 1'b1;
         noc_bid    <= entry_id[b_pick];

@@ -150,6 +150,7 @@ module mee_regs (
   logic         take;
   logic         write_take;
   logic [31:0]  core_read_data_q;
+  logic [31:0]  read_value_q;
   logic [31:0]  read_value;
 
   // Registers (clk)
@@ -184,6 +185,10 @@ module mee_regs (
   logic [31:0]         write_count_q;
   logic [31:0]         miss_count_q;
   logic [31:0]         fail_count_q;
+  logic                count_read_q;
+  logic                count_write_q;
+  logic                count_miss_q;
+  logic [1:0]          count_fails_q;
   logic [1:0]          fail_events;
   logic [31:0]         write_mask;
 
@@ -362,11 +367,17 @@ module mee_regs (
     end
   end
 
+  // Register the read decode a cycle before the take. The address has been held since the previous control cycle,
+  // so the registered value is always that of the address being served.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_value_q     <= '0;
       core_read_data_q <= '0;
-    end else if (take && !request_write) begin
-      core_read_data_q <= read_value;
+    end else begin
+      read_value_q <= read_value;
+      if (take && !request_write) begin
+        core_read_data_q <= read_value_q;
+      end
     end
   end
 
@@ -625,6 +636,22 @@ module mee_regs (
   // Event counters
   assign fail_events = {1'b0, event_read_fail} + {1'b0, event_fill_fail} + {1'b0, event_reencrypt_fail};
 
+  // Register the events before counting, because they arrive late from the core units and the 32-bit
+  // increments would follow them in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_read_q  <= 1'b0;
+      count_write_q <= 1'b0;
+      count_miss_q  <= 1'b0;
+      count_fails_q <= '0;
+    end else begin
+      count_read_q  <= event_read;
+      count_write_q <= event_write;
+      count_miss_q  <= event_miss;
+      count_fails_q <= fail_events;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_count_q  <= '0;
@@ -632,10 +659,10 @@ module mee_regs (
       miss_count_q  <= '0;
       fail_count_q  <= '0;
     end else begin
-      read_count_q  <= read_count_q + {31'b0, event_read};
-      write_count_q <= write_count_q + {31'b0, event_write};
-      miss_count_q  <= miss_count_q + {31'b0, event_miss};
-      fail_count_q  <= fail_count_q + {30'b0, fail_events};
+      read_count_q  <= read_count_q + {31'b0, count_read_q};
+      write_count_q <= write_count_q + {31'b0, count_write_q};
+      miss_count_q  <= miss_count_q + {31'b0, count_miss_q};
+      fail_count_q  <= fail_count_q + {30'b0, count_fails_q};
     end
   end
 
