@@ -566,5 +566,25 @@ Floorplan
 
 The first synthesis gives the standard-cell area, and the outline follows from 52.5% starting utilization: standard
 cell area at the start of placement over core area less macro area. The macros hold 16,695 um\ :sup:`2`
-(9 × 1,556.1, 4 × 87.8 and 10 × 234.1). The plan's estimate of 9,000 um\ :sup:`2` of cells gives a core of about
-33,800 um\ :sup:`2`, 260 x 130 um. The values measured for this design are recorded in the run records.
+(9 × 1,556.1, 4 × 87.8 and 10 × 234.1). The plan's estimate of 9,000 um\ :sup:`2` of cells gave a core of about
+33,800 um\ :sup:`2`, 260 x 130 um.
+
+The first full synthesis (run r02) gave 193,039 cells, 170,482 of them logic cells and 24,077 flops, against the plan's
+estimate of about 56,000. ``ROUND_UNITS`` stays at 3: it is the value nearest the planned size among the two that keep
+the rate, because a fourth round unit adds about 4,600 gates in a generic-gate synthesis of the AES core (25,220 with
+three units, 29,811 with four).
+
+The outline follows the RTL after the timing fixes (run r05): 178,206 cells, and 23,912.2 um\ :sup:`2` of cells at the
+start of placement, after scan replacement. 52.5% starting utilization then needs a core of
+23,912.2 / 0.525 + 16,696.8 = 62,243 um\ :sup:`2`. At about 2:1, on the 2.16 um grid, that is a core of
+352.08 x 177.12 um inside a die of 356.4 x 181.44 um (2.16 um margin), which measures 52.37%. The first outline, made
+for r02, was 355.536 x 179.28 um.
+
+The change order's north strip is 6.25% of the free area, 0.0625 x 45,663.6 / 352.08 = 8.11 um, rounded up to 8.64 um
+on the grid. The shortened die is then 172.8 um tall, and the southern 15/16 of its west and east edges ends at
+162.0 um. The 438 west pins run from 48.8 to 132.7 um and the 426 east pins from 49.9 to 131.5 um, on the M4 and M6
+tracks at a pitch of 0.384 um a layer, so they keep their places in both outlines.
+
+Ways face each other in pairs across 12.96 um channels (even ways MY, odd ways R0), each pair back to back with the
+next. The tag macros sit at the mouths of the channels. The pending register files stand in east columns, the data
+pairs facing across an 8.64 um pin channel.

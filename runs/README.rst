@@ -58,8 +58,20 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - +0.1% over r03
      - r03 plus 176 buffers
 
+   * - r05
+     - after the timing fixes
+     - placement timing repair
+     - -337 before repair, -144 after
+     - -1,265,927 before repair, -718,794 after
+     - 0.7 (after hold repair)
+     - \-
+     - \-
+     - 23,912 at the start of placement
+     - 178,206 at synthesis
+
 Records
 -------
 
 - ``r01_r02_synthesis.rst``: the first full synthesis and the S-box change
 - ``r03_placement.rst``: the first placement and its worst paths, and the timing repair that followed (r04)
+- ``r05_placement.rst``: placement of the RTL after the timing fixes, on the outline derived again
