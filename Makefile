@@ -14,35 +14,70 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: fourstate fourstate-fault all synth floorplan place place-timing power-sources report-placed check-placed check-floorplan check-floorplan-fault early ci \
-  ci-signoff model clean-flow
+.PHONY: fourstate fourstate-fault all synth floorplan place cts route finish scan-netlist short place-timing power-sources \
+  signoff \
+  report-placed check-placed check-floorplan check-floorplan-fault early ci ci-signoff model clean-flow
 
 all: place
 
-# Flow stages
-synth:
-	$(ORFS) synth
+# Flow stages. Each stage is redone when the content of its inputs changes (flow/stamp.sh), and ORFS's own date
+# rules are kept from redoing it otherwise.
+STAMP := flow/stamp.sh
+ifeq ($(FLOW_VARIANT),short)
+SYNTH_INPUTS := $(BUILD)/results/asap7/mee/base/3_scan.v flow/config.mk
+else
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/config.mk
+endif
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl \
+  flow/pdn_check.tcl constraints/mee_func.sdc
+PLACE_INPUTS := flow/scan_stitch.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS := flow/route.mk flow/route_pre.tcl
 
-# ORFS does not track the outline and some hook scripts, so a stage is cleared when one of them is newer
-FLOORPLAN_FILES := flow/config.mk flow/outline.mk flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl \
-  flow/pdn_check.tcl
-PLACE_FILES := flow/scan_stitch.tcl
+synth:
+	$(STAMP) check $(RESULTS) synth $(SYNTH_INPUTS)
+	$(ORFS) synth
+	$(STAMP) write $(RESULTS) synth $(SYNTH_INPUTS)
 
 floorplan: synth
-	@for file in $(FLOORPLAN_FILES); do \
-	  if [ -f $(RESULTS)/2_1_floorplan.odb ] && [ $$file -nt $(RESULTS)/2_1_floorplan.odb ]; then \
-	    echo "floorplan: $$file changed, clearing the floorplan"; rm -f $(RESULTS)/2_* $(RESULTS)/3_*; break; \
-	  fi; \
-	done
+	$(STAMP) check $(RESULTS) floorplan $(FLOORPLAN_INPUTS)
 	$(ORFS) floorplan
+	$(STAMP) write $(RESULTS) floorplan $(FLOORPLAN_INPUTS)
 
 place: floorplan
-	@for file in $(PLACE_FILES); do \
-	  if [ -f $(RESULTS)/3_3_place_gp.odb ] && [ $$file -nt $(RESULTS)/3_3_place_gp.odb ]; then \
-	    echo "place: $$file changed, clearing the placement"; rm -f $(RESULTS)/3_*; break; \
-	  fi; \
-	done
+	$(STAMP) check $(RESULTS) place $(PLACE_INPUTS)
 	$(ORFS) place
+	$(STAMP) write $(RESULTS) place $(PLACE_INPUTS)
+
+cts: place
+	$(STAMP) check $(RESULTS) cts $(CTS_INPUTS)
+	$(ORFS) cts
+	$(STAMP) write $(RESULTS) cts $(CTS_INPUTS)
+
+route: cts
+	$(STAMP) check $(RESULTS) route $(ROUTE_INPUTS)
+	$(ORFS) route
+	$(STAMP) write $(RESULTS) route $(ROUTE_INPUTS)
+
+finish: route
+	$(STAMP) check $(RESULTS) finish $(ROUTE_INPUTS)
+	$(ORFS) finish
+	$(STAMP) write $(RESULTS) finish $(ROUTE_INPUTS)
+
+# The base's netlist after scan stitching, which the shortened outline starts from
+BASE_RESULTS := $(BUILD)/results/asap7/mee/base
+scan-netlist:
+	$(MAKE) --no-print-directory place FLOW_VARIANT=base
+	MEE_CHECK_DB=$(BASE_RESULTS)/3_3_place_gp.odb MEE_NETLIST=$(BASE_RESULTS)/3_scan.v.new $(OPENROAD) flow/write_netlist.tcl
+	if cmp -s $(BASE_RESULTS)/3_scan.v.new $(BASE_RESULTS)/3_scan.v; then \
+	  rm $(BASE_RESULTS)/3_scan.v.new; \
+	else \
+	  mv $(BASE_RESULTS)/3_scan.v.new $(BASE_RESULTS)/3_scan.v; \
+	fi
+
+# The shortened outline, to GDS
+short: scan-netlist
+	$(MAKE) --no-print-directory finish FLOW_VARIANT=short
 
 place-timing: place
 	$(ORFS) place_repair_timing
@@ -96,6 +131,81 @@ ci-signoff:
 	signoff run signoff/mee.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mee.ci
 
 ci: ci-signoff fourstate-fault fourstate check-floorplan-fault check-placed check-floorplan early
+
+# Own checks on both layouts
+SHORT_RESULTS := $(BUILD)/results/asap7/mee/short
+CHECK_ENV := MEE_FLOW_HOME=$(FLOW_HOME) FLOW_HOME=$(FLOW_HOME)
+
+check-clocks:
+	for variant in base short; do \
+	  $(CHECK_ENV) MEE_CHECK_DB=$(BUILD)/results/asap7/mee/$$variant/6_final.odb \
+	    MEE_SPEF=$(BUILD)/results/asap7/mee/$$variant/6_final.spef \
+	    MEE_REPORT=$(BUILD)/reports/asap7/mee/$$variant/clocks.rpt $(OPENROAD) scripts/report_clocks.tcl || exit 1; \
+	done
+
+# The clock report must fail on a database without a tree
+check-clocks-fault:
+	@if $(CHECK_ENV) MEE_CHECK_DB=$(BASE_RESULTS)/3_place.odb $(OPENROAD) scripts/report_clocks.tcl \
+	  > build/clocks_fault.log 2>&1; then \
+	  echo "check-clocks-fault: the clock report passed a design without a tree"; exit 1; \
+	else \
+	  echo "check-clocks-fault: the clock report failed the design without a tree, as it must"; \
+	fi
+
+check-utilization:
+	MEE_CHECK_DB=$(BASE_RESULTS)/2_floorplan.odb MEE_STAGE=floorplan MEE_OUTLINE=base $(LAYER_SETTINGS) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	MEE_CHECK_DB=$(SHORT_RESULTS)/2_floorplan.odb MEE_STAGE=floorplan MEE_OUTLINE=short $(LAYER_SETTINGS) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+check-vt-mix:
+	for variant in base short; do \
+	  MEE_CHECK_DB=$(BUILD)/results/asap7/mee/$$variant/6_final.odb $(OPENROAD) scripts/check_vt_mix.tcl || exit 1; \
+	done
+
+check-vt-mix-fault:
+	@if MEE_CHECK_DB=$(BASE_RESULTS)/3_place.odb MEE_FORCE_SLVT_PCT=40 $(OPENROAD) scripts/check_vt_mix.tcl \
+	  > build/vt_fault.log 2>&1; then \
+	  echo "check-vt-mix-fault: the check passed 40% SLVT"; exit 1; \
+	elif ! grep -q "VT FAIL" build/vt_fault.log; then \
+	  echo "check-vt-mix-fault: the check failed for another reason"; exit 1; \
+	else \
+	  echo "check-vt-mix-fault: the check failed 40% SLVT, as it must"; \
+	fi
+
+compare-pins:
+	MEE_BASE_DB=$(BASE_RESULTS)/6_final.odb MEE_SHORT_DB=$(SHORT_RESULTS)/6_final.odb $(OPENROAD) scripts/compare_pins.tcl
+
+compare-pins-fault:
+	OPENROAD="$(OPENROAD)" tests/pins/run.sh $(BASE_RESULTS)/3_place.odb
+
+scan-sim:
+	tests/scan/run.sh $(BASE_RESULTS)/6_final.v
+	tests/scan/run.sh $(SHORT_RESULTS)/6_final.v
+
+scan-sim-fault:
+	@if tests/scan/run.sh --fault $(BASE_RESULTS)/6_final.v > build/scan_fault.log 2>&1; then \
+	  echo "scan-sim-fault: the scan simulation passed a broken chain"; exit 1; \
+	else \
+	  echo "scan-sim-fault: the scan simulation failed the broken chain, as it must"; \
+	fi
+
+OWN_CHECKS := fourstate fourstate-fault check-floorplan-fault check-utilization check-vt-mix check-vt-mix-fault check-clocks \
+  check-clocks-fault compare-pins compare-pins-fault scan-sim scan-sim-fault
+.PHONY: $(OWN_CHECKS)
+
+# Both levels to GDS, the sign-off runs and the own checks. Every check runs, and the target fails at the end
+# when any of them failed.
+signoff: finish short
+	@failed=""; \
+	for level in mee mee_short; do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) || failed="$$failed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
 
 # Model checks, outside CI
 model:

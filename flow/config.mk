@@ -25,6 +25,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+# The shortened outline takes the base's netlist with scan flops and chains, so that both layouts hold one netlist
+ifeq ($(FLOW_VARIANT),short)
+export SYNTH_NETLIST_FILES = $(MEE_ROOT)/build/mee/results/asap7/mee/base/3_scan.v
+endif
 export SYNTH_SCRIPT = $(MEE_ROOT)/flow/synth.tcl
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
@@ -33,28 +37,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export MEE_CLOCK_GATE = ICGx2_ASAP7_75t_L
 export MEE_CLOCK_GATE_MIN_FLOPS = 8
 
-# Floorplan
-include $(MEE_ROOT)/flow/outline.mk
-export FOOTPRINT_TCL = $(MEE_ROOT)/flow/pins.tcl
-export POST_FLOORPLAN_TCL = $(MEE_ROOT)/flow/scan_replace.tcl
-export MACRO_PLACEMENT_TCL = $(MEE_ROOT)/flow/macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
-export PDN_TCL = $(MEE_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL = $(MEE_ROOT)/flow/pdn_check.tcl
-
-# Placement
-# Keep the floorplan's variables in later stages. ORFS otherwise drops FOOTPRINT_TCL there and its pin placer
-# moves every pin again.
-export KEEP_VARS = 1
-export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(MEE_ROOT)/flow/scan_stitch.tcl
-export MEE_SCAN_CHAINS = 16
-export TNS_END_PERCENT = 100
-
-# Routing layers
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Later stages
+include $(MEE_ROOT)/flow/floorplan.mk
+include $(MEE_ROOT)/flow/cts.mk
+include $(MEE_ROOT)/flow/route.mk
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -43,10 +43,13 @@ proc ports_matching {pattern} {
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
+
+# Take the sizes from the base outline in both outlines, so that the west, east and south pins stay where they
+# are when the north strip is ceded. North pins follow the die's top edge.
+lassign $::env(MEE_BASE_DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(MEE_BASE_CORE_AREA) core_left core_bottom core_right core_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
 
 # Find the height of the shortened outline. The north strip of the change order is 6.25% of the free core area,
 # rounded up to the 2.16 um grid of rows and M4 tracks.
@@ -57,8 +60,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
 }
-set core_width [expr {[$core dx] / double($dbu)}]
-set core_height [expr {[$core dy] / double($dbu)}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set strip [expr {ceil(0.0625 * $free_area / $core_width / 2.16) * 2.16}]
 set short_height [expr {$die_height - $strip}]
@@ -66,8 +69,16 @@ set pin_ceiling [expr {$short_height * 15.0 / 16.0}]
 puts "pins: macro area $macro_area um2, free area $free_area um2, north strip $strip um"
 puts "pins: shortened die height $short_height um, west and east pins below $pin_ceiling um"
 
+# Stop if the shortened outline of the flow settings is not the one derived here
+if {$::env(FLOW_VARIANT) eq "short"} {
+  set actual_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+  if {abs($actual_height - $short_height) > 0.001} {
+    error "pins: the die is $actual_height um high, but the ceded strip gives $short_height um"
+  }
+}
+
 # Centre the side pins on the core, and below the ceiling
-set middle [expr {[$core yMin] / double($dbu) + $core_height / 2.0}]
+set middle [expr {$core_bottom + $core_height / 2.0}]
 
 # NoC slave, west edge
 set noc_pins {}

@@ -37,6 +37,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
+
+  # Move a reset synchroniser's first stage off the end of the chain. Its scan_out path would otherwise start
+  # at a flop that samples an asynchronous input, which the crossing rules forbid.
+  set last [expr {[llength $ordered] - 1}]
+  if {[regexp {reset\.stage\[0\]} [[lindex $ordered $last] getName]]} {
+    set ordered [lreplace $ordered [expr {$last - 1}] $last [lindex $ordered $last] [lindex $ordered [expr {$last - 1}]]]
+    puts "stitch: chain $chain ended on [[lindex $ordered [expr {$last - 1}]] getName], moved back one place"
+  }
   lappend chains $ordered
 }
 

@@ -65,7 +65,8 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {$core_area - $macro_area}]
 
-# Utilization at the start of placement is 52.5% of the core less the macros
+# Utilization at the start of placement is 52.5% of the core less the macros, and 56% on the shortened outline
+set wanted_utilization [expr {$outline eq "short" ? 56.0 : 52.5}]
 if {$free_area <= 0} {
   fail utilization "the macros fill the core"
 } else {
@@ -73,8 +74,8 @@ if {$free_area <= 0} {
   set message [format "%.2f%% (%.1f um2 of cells in %.1f um2 free)" $utilization $cell_area $free_area]
   if {$stage ne "floorplan"} {
     puts "check: utilization after placement $message"
-  } elseif {abs($utilization - 52.5) > 1.0} {
-    fail utilization "$message, not 52.5% within 1 point"
+  } elseif {abs($utilization - $wanted_utilization) > 1.0} {
+    fail utilization "$message, not $wanted_utilization% within 1 point"
   } else {
     pass utilization $message
   }

@@ -4,9 +4,15 @@ include = "signoff/mee_short.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/mee/results/asap7/mee/short/1_2_yosys.v"
+synth = "build/mee/results/asap7/mee/base/1_2_yosys.v"
 odb = "build/mee/results/asap7/mee/short/6_final.odb"
 gds = "build/mee/results/asap7/mee/short/6_final.gds"
+
+# The shortened outline holds the base's netlist after scan stitching. Only sizes, buffers and the like may differ.
+[frozen]
+start = "build/mee/results/asap7/mee/base/3_scan.v"
+keep = ["ports", "logic"]
+reason = "the north strip is ceded after the base layout, and the netlist with its scan chains is kept"
 
 # Modes
 [[mode]]
@@ -29,6 +35,11 @@ model = ["tb/macros/fakeram7_64x28.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
+
+# Supply feed points on the M9 straps, a 40 um grid that stands in for the bumps (make power-sources FLOW_VARIANT=short)
+[power]
+sources.VDD = [["M9", 16.960, 22.160], ["M9", 60.160, 22.160], ["M9", 103.360, 22.160], ["M9", 146.560, 22.160], ["M9", 189.760, 22.160], ["M9", 211.360, 22.160], ["M9", 254.560, 22.160], ["M9", 297.760, 22.160], ["M9", 340.960, 22.160], ["M9", 16.960, 62.160], ["M9", 60.160, 62.160], ["M9", 103.360, 62.160], ["M9", 146.560, 62.160], ["M9", 189.760, 62.160], ["M9", 211.360, 62.160], ["M9", 254.560, 62.160], ["M9", 297.760, 62.160], ["M9", 340.960, 62.160], ["M9", 16.960, 102.160], ["M9", 60.160, 102.160], ["M9", 103.360, 102.160], ["M9", 146.560, 102.160], ["M9", 189.760, 102.160], ["M9", 211.360, 102.160], ["M9", 254.560, 102.160], ["M9", 297.760, 102.160], ["M9", 340.960, 102.160], ["M9", 16.960, 142.160], ["M9", 60.160, 142.160], ["M9", 103.360, 142.160], ["M9", 146.560, 142.160], ["M9", 189.760, 142.160], ["M9", 211.360, 142.160], ["M9", 254.560, 142.160], ["M9", 297.760, 142.160], ["M9", 340.960, 142.160]]
+sources.VSS = [["M9", 27.760, 22.160], ["M9", 70.960, 22.160], ["M9", 92.560, 22.160], ["M9", 135.760, 22.160], ["M9", 178.960, 22.160], ["M9", 222.160, 22.160], ["M9", 265.360, 22.160], ["M9", 308.560, 22.160], ["M9", 351.760, 22.160], ["M9", 27.760, 62.160], ["M9", 70.960, 62.160], ["M9", 92.560, 62.160], ["M9", 135.760, 62.160], ["M9", 178.960, 62.160], ["M9", 222.160, 62.160], ["M9", 265.360, 62.160], ["M9", 308.560, 62.160], ["M9", 351.760, 62.160], ["M9", 27.760, 102.160], ["M9", 70.960, 102.160], ["M9", 92.560, 102.160], ["M9", 135.760, 102.160], ["M9", 178.960, 102.160], ["M9", 222.160, 102.160], ["M9", 265.360, 102.160], ["M9", 308.560, 102.160], ["M9", 351.760, 102.160], ["M9", 27.760, 142.160], ["M9", 70.960, 142.160], ["M9", 92.560, 142.160], ["M9", 135.760, 142.160], ["M9", 178.960, 142.160], ["M9", 222.160, 142.160], ["M9", 265.360, 142.160], ["M9", 308.560, 142.160], ["M9", 351.760, 142.160]]
 
 # Scan
 [[inserted]]

@@ -1,0 +1,15 @@
+# Clock tree settings
+
+# LVT buffers, with a double-width and double-spacing rule on the root nets
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+  -apply_ndr root_only -obstruction_aware
+export PRE_CTS_TCL = $(MEE_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(MEE_ROOT)/flow/cts_post.tcl
+
+# Repair after the SDC is read again on the built tree, in the POST_CTS_TCL hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Macro clock branch, ahead of the register tree's mean at SS
+export MEE_MACRO_CLOCK_LEAD = 60

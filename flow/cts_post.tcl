@@ -1,0 +1,188 @@
+# Macro clock branch and repair on the built tree
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+
+# Arrival of a clock rise at a pin, in ps, at one corner
+proc clock_rise_ps {pin_name corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk $corner]} {
+    error "cts: no clk arrival at $pin_name at $corner"
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Find the register tree's mean arrival at SS, and the macros' target ahead of it
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $::env(MEE_MACRO_CLOCK_LEAD)}]
+puts [format "cts: register mean arrival %.1f ps at SS, macro target %.1f ps" $register_mean $target]
+
+# Collect the buffers of the ungated clk tree, from the port down to the gates and registers
+set frontier [list [[$block findBTerm clk] getNet]]
+set tree_buffers {}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend tree_buffers [list $inst [$output getNet]]
+        lappend next [$output getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+puts "cts: [llength $tree_buffers] buffers on the ungated clk tree"
+
+# Measure each buffer's output arrival at SS
+set candidates {}
+foreach item $tree_buffers {
+  lassign $item inst net
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend candidates [list $inst $net $x $y [clock_rise_ps [$inst getName]/Y slow]]
+}
+
+# Give each macro a buffer of its own beside its clock pin, fed from the tree net whose arrival is nearest the
+# target less the buffer's own delay, among nets close to the pin. A macro clock pin loads a tree buffer like a
+# dozen flops, so hanging it on the tree directly would slow that buffer's other sinks.
+set buffer_delay 20.0
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macros [dict create]
+foreach entry $::mee_macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend macros $inst_name $pin_name
+}
+set index 0
+dict for {inst_name pin_names} $macros {
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set best {}
+  foreach radius {40 80 160 400} {
+    set best_error 1e9
+    foreach candidate $candidates {
+      lassign $candidate buffer net x y arrival
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $radius} {
+        continue
+      }
+      set error [expr {abs($arrival + $buffer_delay - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $candidate
+      }
+    }
+    if {[llength $best]} {
+      break
+    }
+  }
+  if {![llength $best]} {
+    error "cts: no clock buffer found for $inst_name"
+  }
+  lassign $best buffer net x y arrival
+
+  # Place the buffer beside the macro edge nearest its clock pin, and join the pins to it
+  set branch [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
+  set branch_net [odb::dbNet_create $block "clknet_macro_$index"]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $net
+  [$branch findITerm Y] connect $branch_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $branch_net
+  }
+  set macro_box [$inst getBBox]
+  set side_x [expr {abs([$pin_box xMin] - [$macro_box xMin]) < abs([$pin_box xMax] - [$macro_box xMax]) ? \
+    [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + 2 * $dbu}]
+  $branch setLocation [expr {int($side_x)}] [expr {int($pin_y * $dbu)}]
+  $branch setPlacementStatus PLACED
+  puts [format "cts: %-44s from %-28s %6.1f ps at SS, %5.1f um away" $inst_name [$buffer getName] $arrival \
+    [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Move each macro buffer once to the tree net that its measured delay calls for
+set index 0
+dict for {inst_name pin_names} $macros {
+  set branch [$block findInst "clkbuf_macro_$index"]
+  set source_net [[$branch findITerm A] getNet]
+  set source_arrival $target
+  foreach pin [$source_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set source_arrival [clock_rise_ps [[$pin getInst] getName]/Y slow]
+    }
+  }
+  set delay [expr {[clock_rise_ps $inst_name/[lindex $pin_names 0] slow] - $source_arrival}]
+  set box [$branch getBBox]
+  set branch_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set branch_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best {}
+  set best_error 1e9
+  foreach candidate $candidates {
+    lassign $candidate buffer net x y arrival
+    if {abs($x - $branch_x) + abs($y - $branch_y) > 40} {
+      continue
+    }
+    set error [expr {abs($arrival + $delay - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $candidate
+    }
+  }
+  if {[llength $best]} {
+    lassign $best buffer net x y arrival
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $net
+    puts [format "cts: %-44s buffer delay %5.1f ps, now from %s" $inst_name $delay [$buffer getName]]
+  }
+  incr index
+}
+
+# Read the SDC again, so that the port budgets count from the built tree
+estimate_parasitics -placement
+source $::env(MEE_SDC)
+
+# Report the macro clock offsets at both corners
+set report [open $::env(REPORTS_DIR)/4_macro_clock.rpt w]
+puts $report "macro pin, arrival at SS, offset from the register mean at SS, arrival at FF, offset at FF (ps)"
+set fast_mean [mean_clock_arrival clk fast]
+dict for {inst_name pin_names} $macros {
+  foreach pin_name $pin_names {
+    set slow [clock_rise_ps $inst_name/$pin_name slow]
+    set fast [clock_rise_ps $inst_name/$pin_name fast]
+    puts $report [format "%s/%s %.1f %.1f %.1f %.1f" $inst_name $pin_name $slow [expr {$slow - $register_mean}] \
+      $fast [expr {$fast - $fast_mean}]]
+  }
+}
+puts $report [format "register mean %.1f ps at SS, %.1f ps at FF" $register_mean $fast_mean]
+close $report
+
+# Save the tree before repair, for analysis and restarts
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# Repair setup and hold at both corners, then legalise
+repair_timing_helper
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

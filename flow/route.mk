@@ -1,0 +1,13 @@
+# Routing and finishing settings
+
+# Global routing repairs with the routed parasitics, and detailed routing stops after a bounded number of passes
+export SKIP_INCREMENTAL_REPAIR = 0
+export DETAILED_ROUTE_END_ITERATION = 10
+
+# The flow's own drop analysis stops on the platform's M8 and M9, which carry no resistance. The sign-off run
+# analyses the drop at the block's feed points instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# Clock layers
+export PRE_GLOBAL_ROUTE_TCL = $(MEE_ROOT)/flow/route_pre.tcl

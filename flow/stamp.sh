@@ -1,0 +1,62 @@
+#!/bin/bash
+# Stage stamps by content
+#
+# stamp.sh check RESULTS STAGE FILE...   clears the stage and every later one when the files' content differs from
+#                                       the stamp of the last good run, and otherwise touches its results, so that
+#                                       the flow's own date rules don't redo it
+# stamp.sh write RESULTS STAGE FILE...   records, after the stage has run, the content it was started with
+set -euo pipefail
+
+action=$1
+results=$2
+stage=$3
+shift 3
+
+stages=(synth floorplan place cts route finish)
+prefixes=(1_ 2_ 3_ 4_ 5_ 6_)
+
+# Hash the input files and the settings that reach the flow
+digest=$( (for file in "$@"; do
+  if [ ! -f "$file" ]; then
+    echo "stamp: input $file of stage $stage is missing" >&2
+    exit 1
+  fi
+  echo "== $file"
+  cat "$file"
+done) | sha256sum | cut -d' ' -f1)
+stamp=$results/stamp.$stage
+
+case $action in
+  check)
+    index=-1
+    for i in "${!stages[@]}"; do
+      [ "${stages[$i]}" = "$stage" ] && index=$i
+    done
+    if [ $index -lt 0 ]; then
+      echo "stamp: unknown stage $stage" >&2
+      exit 1
+    fi
+    if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
+      touch "$results"/${prefixes[$index]}* 2>/dev/null || true
+      exit 0
+    fi
+    if compgen -G "$results/${prefixes[$index]}*" > /dev/null; then
+      echo "stamp: inputs of $stage changed, clearing $stage and later stages"
+    fi
+    for ((i = index; i < ${#stages[@]}; i++)); do
+      rm -f "$results"/${prefixes[$i]}* "$results/stamp.${stages[$i]}"
+    done
+    mkdir -p "$results"
+    echo "$digest" > "$stamp.pending"
+    ;;
+  write)
+    # Record the content that the stage was started with
+    if [ -f "$stamp.pending" ]; then
+      mv "$stamp.pending" "$stamp"
+    fi
+    ;;
+  *)
+    echo "stamp: unknown action $action" >&2
+    exit 1
+    ;;
+esac
