@@ -13,3 +13,5 @@ export SETUP_SLACK_MARGIN = 0
 
 # Macro clock branch, ahead of the register tree's mean at SS
 export MEE_MACRO_CLOCK_LEAD = 60
+export MEE_CTS_TNS_END_PERCENT = 5
+export MEE_CTS_SETUP_ITERATIONS = 600

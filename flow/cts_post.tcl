@@ -176,8 +176,11 @@ close $report
 # Save the tree before repair, for analysis and restarts
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
-# Repair setup and hold at both corners, then legalise
-repair_timing_helper
+# Repair setup, then hold at both corners, and legalise. Setup repair is bounded, because the clock gates'
+# enable checks hold the worst slack and every endpoint would otherwise be visited.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(MEE_CTS_TNS_END_PERCENT) \
+  -max_iterations $::env(MEE_CTS_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

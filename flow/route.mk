@@ -1,7 +1,7 @@
 # Routing and finishing settings
 
-# Global routing repairs with the routed parasitics, and detailed routing stops after a bounded number of passes
-export SKIP_INCREMENTAL_REPAIR = 0
+# Global routing does no repair of its own, and detailed routing stops after a bounded number of passes
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # The flow's own drop analysis stops on the platform's M8 and M9, which carry no resistance. The sign-off run

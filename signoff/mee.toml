@@ -11,7 +11,7 @@ gds = "build/mee/results/asap7/mee/base/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mee_func.sdc"]
+sdc = ["constraints/mee_func.sdc", "constraints/mee_func_case.sdc"]
 
 [[mode]]
 name = "shift"

@@ -17,7 +17,7 @@ reason = "the north strip is ceded after the base layout, and the netlist with i
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/mee_func.sdc"]
+sdc = ["constraints/mee_func.sdc", "constraints/mee_func_case.sdc"]
 
 [[mode]]
 name = "shift"
