@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: fourstate fourstate-fault all synth floorplan place cts route finish scan-netlist short place-timing power-sources \
-  signoff \
+  signoff views \
   report-placed check-placed check-floorplan check-floorplan-fault early ci ci-signoff model clean-flow
 
 all: place
@@ -34,8 +34,14 @@ PLACE_INPUTS := flow/scan_stitch.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_pre.tcl
 
+# The short variant copies its netlist in synthesis. A stand-in for the canonical RTLIL, as old as that netlist,
+# keeps ORFS from copying it again at every stage.
 synth:
 	$(STAMP) check $(RESULTS) synth $(SYNTH_INPUTS)
+ifeq ($(FLOW_VARIANT),short)
+	mkdir -p $(RESULTS)
+	touch -r $(word 1,$(SYNTH_INPUTS)) $(RESULTS)/1_1_yosys_canonicalize.rtlil
+endif
 	$(ORFS) synth
 	$(STAMP) write $(RESULTS) synth $(SYNTH_INPUTS)
 
@@ -131,6 +137,14 @@ ci-signoff:
 	signoff run signoff/mee.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mee.ci
 
 ci: ci-signoff fourstate-fault fourstate check-floorplan-fault check-placed check-floorplan early
+
+# Hand-off views of a level: abstract, Liberty at SS and FF, netlist, SDC, with the flow's GDS and SPEF
+views:
+	for corner in SS FF; do \
+	  MEE_FLOW_HOME=$(FLOW_HOME) MEE_CHECK_DB=$(RESULTS)/6_final.odb MEE_SPEF=$(RESULTS)/6_final.spef \
+	    MEE_VIEWS=$(BUILD)/views/$(FLOW_VARIANT) MEE_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(BUILD)/views/$(FLOW_VARIANT)/
 
 # Own checks on both layouts
 SHORT_RESULTS := $(BUILD)/results/asap7/mee/short

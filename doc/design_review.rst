@@ -85,7 +85,8 @@ Findings on the plan
      - high
      - The macro clock pins hang on their own early branch, and the register files stand in facing pairs with pin
        channels.
-     - Not covered yet: the clock tree has not been built
+     - Clock report of run r06 (macro pins 38 ps ahead of the register mean at SS on average, 0 to 87 ps), and
+       sign-off's hold slack at the macro inputs
    * - DR-12
      - A pending header needs 178 bits in 128 bits of register file.
      - medium
@@ -95,7 +96,8 @@ Findings on the plan
      - West pins 0.26 um apart run past the southern 15/16 of the shortened edge, and 0.26 um is on no track grid.
      - medium
      - Pins on the M4 and M6 grids within the southern 15/16 of the shortened edge.
-     - Floorplan rule script in CI; the pin comparison between the outlines is not written yet
+     - Floorplan rule script in CI; the pin comparison between the outlines (``make compare-pins``), which fails on a
+       moved pin (``make compare-pins-fault``)
 
 Later cases
 -----------

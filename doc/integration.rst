@@ -65,5 +65,10 @@ Clock tree
 ----------
 
 The SRAM clock pins hang on a branch of their own that arrives earlier than the register tree, so that the SRAM inputs
-meet their 50 ps hold time without a hold buffer on every address and data pin. The offset is recorded in the run
-records for each corner.
+meet their 50 ps hold time without a hold buffer on every address and data pin. Each macro has its own clock buffer
+beside its clock pin, fed from the register tree about 60 ps before the register mean at SS. The offsets at SS and FF
+are in the clock report of each run (``make check-clocks``) and in the run records.
+
+The block's clock tree has an insertion delay of about 500 ps at SS and 300 ps at FF from the ``clk`` pin (run r06).
+The port budgets count from the mean arrival at the registers, so the chip must launch and capture the block's port
+signals from its own tree at that latency.

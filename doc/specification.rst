@@ -588,3 +588,24 @@ tracks at a pitch of 0.384 um a layer, so they keep their places in both outline
 Ways face each other in pairs across 12.96 um channels (even ways MY, odd ways R0), each pair back to back with the
 next. The tag macros sit at the mouths of the channels. The pending register files stand in east columns, the data
 pairs facing across an 8.64 um pin channel.
+
+The shortened outline holds the base's netlist after scan stitching, so that both layouts hold one netlist. That
+netlist carries the buffers and resizing of the base's global placement as well, 24,873.7 um\ :sup:`2` of cells, which
+start the shortened outline at 58.4% of its 42,621.6 um\ :sup:`2` of free core rather than the 56% that the base's
+starting area gives (run r07).
+
+Clock tree
+----------
+
+One tree is built from ``clk`` through every clock gate, including the gate in ``mee_ctl_clock``. The tree uses LVT
+BUFx12 buffers, a double-width and double-spacing rule on its root nets, and is routed on M5 and M6, whose resistance
+the builder assumes. ``ctl_clk`` is removed while the tree is built, because the builder finds no path to the control
+registers through a generated clock and then delays the control clock gate by some 600 ps. The SDC is read again on
+the built tree, which creates ``ctl_clk`` and moves the port budgets to the tree's mean arrival.
+
+The 33 macro clock pins are taken off the clock net before the tree is built. Each macro then gets a buffer of its own
+beside its clock pin, fed from the tree net whose arrival, plus that buffer's delay, is nearest 60 ps before the
+register mean at SS. A macro pin hung on the tree directly would load a tree buffer like a dozen flops and slow its
+other sinks. The clock report (``scripts/report_clocks.tcl``) gives the skew, insertion delay and macro offsets at SS and
+FF, and fails when the register skew of a clock exceeds 10% of the period, the insertion delay at SS exceeds 450 ps, a
+macro clock pin is not 30 to 90 ps ahead of the register mean at SS, or it is not ahead at FF.

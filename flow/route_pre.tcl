@@ -1,4 +1,19 @@
-# Global routing layers
+# Global routing layers and capacity
 
 # Route the clock nets on M5 and M6, the layers whose resistance the tree was built with
 set_routing_layers -clock M5-M6
+
+# Derate every signal layer by 15% rather than the platform's 25%. With 25%, the base layout left some 120,000
+# overflowing horizontal track edges after five passes, over the logic between the macro rows.
+set_global_routing_layer_adjustment M2-M7 0.15
+
+# Take the non-default rule off the clock nets. With overflow left, the global router drops the rule a few nets at
+# a time and reroutes after each batch, which took over 30 minutes without ending.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "route: non-default rule taken off $cleared clock nets"

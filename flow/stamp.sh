@@ -37,7 +37,13 @@ case $action in
       exit 1
     fi
     if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
-      touch "$results"/${prefixes[$index]}* 2>/dev/null || true
+      # Leave the scan netlist alone, because the shortened outline's synthesis reads it and would be redone
+      for file in "$results"/${prefixes[$index]}*; do
+        case $file in
+          *_scan.v*) ;;
+          *) [ -e "$file" ] && touch "$file" ;;
+        esac
+      done
       exit 0
     fi
     if compgen -G "$results/${prefixes[$index]}*" > /dev/null; then
