@@ -102,7 +102,7 @@ report-placed: place
 	MEE_CHECK_DB=$(RESULTS)/3_place.odb MEE_FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/report_placed.tcl
 
 LAYER_SETTINGS := $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
-  $(name)=$(shell sed -n 's/^export $(name) = //p' flow/config.mk))
+  $(name)=$(shell sed -n 's/^export $(name) = //p' flow/floorplan.mk))
 
 check-floorplan: place
 	MEE_CHECK_DB=$(RESULTS)/2_floorplan.odb MEE_STAGE=floorplan $(LAYER_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl

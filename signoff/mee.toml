@@ -8,6 +8,25 @@ synth = "build/mee/results/asap7/mee/base/1_2_yosys.v"
 odb = "build/mee/results/asap7/mee/base/6_final.odb"
 gds = "build/mee/results/asap7/mee/base/6_final.gds"
 
+# Port bits that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]", "noc_bresp[0]", "noc_rresp[0]"]
+reason = "every response is OKAY or SLVERR, so bit 0 is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["d2d_araddr[0]", "d2d_araddr[1]", "d2d_araddr[2]", "d2d_araddr[3]", "d2d_awaddr[0]", "d2d_awaddr[1]",
+  "d2d_awaddr[2]", "d2d_awaddr[3]", "d2d_arburst", "d2d_awburst", "d2d_arsize", "d2d_awsize", "d2d_arlen[3]",
+  "d2d_arlen[4]", "d2d_arlen[5]", "d2d_arlen[6]", "d2d_arlen[7]", "d2d_awlen[3]", "d2d_awlen[4]", "d2d_awlen[5]",
+  "d2d_awlen[6]", "d2d_awlen[7]", "d2d_wstrb"]
+reason = "the adapter moves whole 16-byte beats in INCR bursts of at most 8 beats, so the low address bits, size, burst type, high length bits and write strobes are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "the registers are 32-bit words, so the low two address bits are not decoded"
+
 # Modes
 [[mode]]
 name = "func"
