@@ -14,8 +14,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: fourstate fourstate-fault all synth floorplan place cts route finish scan-netlist short place-timing power-sources \
-  signoff views \
+.PHONY: fourstate fourstate-fault all synth floorplan place cts grt route finish scan-netlist short place-timing power-sources \
+  signoff views picture \
   report-placed check-placed check-floorplan check-floorplan-fault early ci ci-signoff model clean-flow
 
 all: place
@@ -32,7 +32,8 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/pins.tcl flow/scan_re
   flow/pdn_check.tcl constraints/mee_func.sdc
 PLACE_INPUTS := flow/scan_stitch.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-ROUTE_INPUTS := flow/route.mk flow/route_pre.tcl
+GRT_INPUTS := flow/grt.mk flow/route_pre.tcl
+ROUTE_INPUTS := flow/route.mk
 
 # The short variant copies its netlist in synthesis. A stand-in for the canonical RTLIL, as old as that netlist,
 # keeps ORFS from copying it again at every stage.
@@ -60,7 +61,12 @@ cts: place
 	$(ORFS) cts
 	$(STAMP) write $(RESULTS) cts $(CTS_INPUTS)
 
-route: cts
+grt: cts
+	$(STAMP) check $(RESULTS) grt $(GRT_INPUTS)
+	$(ORFS) grt
+	$(STAMP) write $(RESULTS) grt $(GRT_INPUTS)
+
+route: grt
 	$(STAMP) check $(RESULTS) route $(ROUTE_INPUTS)
 	$(ORFS) route
 	$(STAMP) write $(RESULTS) route $(ROUTE_INPUTS)
@@ -145,6 +151,15 @@ views:
 	    MEE_VIEWS=$(BUILD)/views/$(FLOW_VARIANT) MEE_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(BUILD)/views/$(FLOW_VARIANT)/
+
+# Layout picture of a stage, for the README
+PICTURE_STAGE ?= 6_final
+picture:
+	mkdir -p build/pictures
+	MEE_CHECK_DB=$(RESULTS)/$(PICTURE_STAGE).odb MEE_DEF=build/pictures/$(FLOW_VARIANT)_$(PICTURE_STAGE).def \
+	  $(OPENROAD) flow/write_def.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/$(FLOW_VARIANT)_$(PICTURE_STAGE).def \
+	  doc/images/mee_$(FLOW_VARIANT)_$(PICTURE_STAGE).png
 
 # Own checks on both layouts
 SHORT_RESULTS := $(BUILD)/results/asap7/mee/short

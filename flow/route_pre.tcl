@@ -17,3 +17,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "route: non-default rule taken off $cleared clock nets"
+
+# Keep the flow's later incremental routes from stopping on overflow that the first route left, so that what is
+# left can be judged in detailed routing. The first route gets -allow_congestion from GLOBAL_ROUTE_ARGS.
+if {[info commands ::mee_global_route] eq ""} {
+  rename ::global_route ::mee_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::mee_global_route {*}$args
+  }
+}

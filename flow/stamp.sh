@@ -12,8 +12,8 @@ results=$2
 stage=$3
 shift 3
 
-stages=(synth floorplan place cts route finish)
-prefixes=(1_ 2_ 3_ 4_ 5_ 6_)
+stages=(synth floorplan place cts grt route finish)
+prefixes=("1_" "2_" "3_" "4_" "5_1_" "5_2_ 5_3_ 5_route" "6_")
 
 # Hash the input files and the settings that reach the flow
 digest=$( (for file in "$@"; do
@@ -38,19 +38,22 @@ case $action in
     fi
     if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
       # Leave the scan netlist alone, because the shortened outline's synthesis reads it and would be redone
-      for file in "$results"/${prefixes[$index]}*; do
-        case $file in
-          *_scan.v*) ;;
-          *) [ -e "$file" ] && touch "$file" ;;
-        esac
+      for prefix in ${prefixes[$index]}; do
+        for file in "$results"/$prefix*; do
+          case $file in
+            *_scan.v*) ;;
+            *) [ -e "$file" ] && touch "$file" ;;
+          esac
+        done
       done
       exit 0
     fi
-    if compgen -G "$results/${prefixes[$index]}*" > /dev/null; then
-      echo "stamp: inputs of $stage changed, clearing $stage and later stages"
-    fi
+    echo "stamp: inputs of $stage changed or not recorded, clearing $stage and later stages"
     for ((i = index; i < ${#stages[@]}; i++)); do
-      rm -f "$results"/${prefixes[$i]}* "$results/stamp.${stages[$i]}"
+      for prefix in ${prefixes[$i]}; do
+        rm -f "$results"/$prefix*
+      done
+      rm -f "$results/stamp.${stages[$i]}"
     done
     mkdir -p "$results"
     echo "$digest" > "$stamp.pending"

@@ -32,8 +32,9 @@ and giving each macro a buffer of its own, gave a tree that is balanced to withi
      - 82
 
 The figures come from ``scripts/report_clocks.tcl`` on the tree before repair, with placement parasitics. The
-macro clock pins came out 0 to 87 ps ahead of the register mean at SS (38 ps on average) against the 60 ps aimed for,
-and three of them later than the mean, because the tree nets near each macro offer only a few arrival steps.
+macro clock pins came out 38 ps ahead of the register mean at SS on average, against the 60 ps aimed for, and spread
+from 87 ps ahead to 40 ps behind; 6 of the 33 pins arrive after the mean, at SS and at FF. The tree nets within 40 um
+of a macro offer only a few arrival steps, and the buffer delay is estimated from one measurement.
 
 Repair after the tree
 ---------------------

@@ -1,0 +1,11 @@
+# Global routing settings
+
+# Layers, derating and the clock rule
+export PRE_GLOBAL_ROUTE_TCL = $(MEE_ROOT)/flow/route_pre.tcl
+
+# Global routing does no repair of its own
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Keep the routed result when overflow is left, so that the first full pass reaches detailed routing and every
+# later check runs once. Any overflow and the router's markers are recorded as misses.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
