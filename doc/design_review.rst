@@ -85,8 +85,8 @@ Findings on the plan
      - high
      - The macro clock pins hang on their own early branch, and the register files stand in facing pairs with pin
        channels.
-     - Clock report of run r06 (macro pins 38 ps ahead of the register mean at SS on average, from 87 ps ahead
-       to 40 ps behind), and sign-off's hold slack at the macro inputs, not run yet
+     - Clock report of run r06 (macro pins 35 ps ahead of the register mean at SS on average, from 94 ps ahead
+       to 52 ps behind), and sign-off's hold slack at the macro inputs, not run yet
    * - DR-12
      - A pending header needs 178 bits in 128 bits of register file.
      - medium

@@ -1,8 +1,8 @@
 Epsomite-MEE runs
 =================
 
-Each row is one run of the flow on the full-size ``mee``. Times are at the SS corner at 909 ps, with ideal clocks,
-5% derates and 27 ps of setup uncertainty. A dash means that the run did not reach the stage that gives the figure.
+Each row is one run of the flow on the full-size ``mee``. Times are at the SS corner at 909 ps, with 5% derates and
+27 ps of setup uncertainty, with ideal clocks up to r05 and the built tree from r06. A dash means that the run did not reach the stage that gives the figure.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +69,32 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - 23,912 at the start of placement
      - 178,206 at synthesis
 
+   * - r06
+     - as r05 (frozen at 17080c3)
+     - clock tree and its repair; global routing not converged
+     - -210.5 after the tree's repair (flow report, placement parasitics)
+     - -1,171,387
+     - -73 at FF, -91 at SS, one corner loaded
+     - 2,768 track edges after 5 passes
+     - \-
+     - 23,912 at the start of placement
+     - 202,550 after the tree
+   * - r07
+     - as r06, the base's scan-inserted netlist
+     - clock tree and its repair on the shortened outline; global routing not converged
+     - -314.0 after the tree's repair (flow report, placement parasitics)
+     - -730,507
+     - -143, both corners loaded
+     - 7,220 track edges after 5 passes
+     - \-
+     - 24,874 at the start of placement
+     - 198,989 after the tree
+
 Records
 -------
 
 - ``r01_r02_synthesis.rst``: the first full synthesis and the S-box change
 - ``r03_placement.rst``: the first placement and its worst paths, and the timing repair that followed (r04)
 - ``r05_placement.rst``: placement of the RTL after the timing fixes, on the outline derived again
+- ``r06_clock_tree.rst``: the clock tree of the base outline, its repair, and the congestion that stops global routing
+- ``r07_short.rst``: the shortened outline from the base's scan-inserted netlist

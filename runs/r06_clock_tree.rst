@@ -48,7 +48,9 @@ corners, it ended at::
     worst slack min -164.37
     tns max -1171387.38
 
-With one corner loaded at a time, as sign-off reads it, the worst hold slack was -73 ps at FF and -91 ps at SS. With
+On the repaired database the clock report gives 120.5 ps of register skew at SS and 85.1 ps at FF, 495 ps of mean
+insertion at SS (548 ps latest), and macro pins 35 ps ahead of the register mean on average, from 94 ps ahead to
+52 ps behind. With one corner loaded at a time, as sign-off reads it, the worst hold slack was -73 ps at FF and -91 ps at SS. With
 both corners loaded, the control clock gets the slow corner's latency up to its gate at FF as well, so hold repair
 chased paths into ``u_regs`` that sign-off does not see (-194 ps at ``u_regs.write_data_q[6]/SI``).
 
@@ -73,3 +75,49 @@ after five passes). The cause is the floorplan: about 180,000 cells in 45,664 um
 counter and pending buses channelled along the macro rows. The first full pass routes in detail from this result
 with overflow, for three passes, so that the later checks run once; the fix belongs to the floorplan and the cell
 count.
+
+Failing endpoints after the tree
+--------------------------------
+
+Timed at SS alone, with the functional SDC and ``scan_en`` held low as sign-off's functional mode reads it, and
+placement parasitics, the repaired database gives a WNS of -207.9 ps and a TNS of -574 ns over about 7,700
+endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - failing endpoints
+     - worst slack (ps)
+     - worst endpoint
+   * - ``u_counter_cache``
+     - 2,153
+     - -199.8
+     - ``u_ctr_data_4.u_macro/wd_in[7]``
+   * - ``u_aes_core``
+     - 1,454
+     - -199.6
+     - ``odd_hash_key[19]``
+   * - ``u_pending_buffer``
+     - 1,209
+     - -160.4
+     - ``u_pend_data_4.u_macro/wdata_in[33]``
+   * - ``u_tree_walker``
+     - 1,106
+     - -203.5
+     - ``mt_dirty_q``
+   * - ``u_noc_slave`` and the NoC ports
+     - 579
+     - -185.5
+     - ``wf_data[0][113]``, ``noc_rdata[101]``
+   * - clock gate enables
+     - 171
+     - -207.9
+     - ``_324966_/ENA``
+   * - ``u_dispatch``
+     - 58
+     - -195.5
+     - ``s2_hazard``
+
+The macro write-data paths lose the macro clock's lead, and the clock gates lose the depth of their own branch.
+Both follow from the tree rather than the RTL, and the RTL paths of r05 remain underneath.

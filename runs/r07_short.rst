@@ -23,8 +23,31 @@ Clock tree
 ----------
 
 The same hooks as r06 gave a register mean of 522 ps at SS and 306 ps at FF, and macro clock pins 15 to 80 ps ahead of
-the register mean at SS (44 ps on average). Repair after the tree ended at::
+the register mean at SS (44 ps on average). On the repaired database the clock report gives 147.3 ps of register skew
+at SS and 84.1 ps at FF, 507 ps of mean insertion at SS (575 ps latest), and macro pins from 87 ps ahead to 1 ps
+behind the mean (43 ps ahead on average). Repair after the tree ended at::
 
     worst slack max -313.96
     worst slack min -143.32
     tns max -730507.31
+
+Pins and threshold mix
+----------------------
+
+The pin comparison (``scripts/compare_pins.tcl``) on the two clock-tree databases found no change on the kept
+edges::
+
+    compare: die top moves by -8.640 um
+    compare: west      438 pins, 0 changes
+    compare: east      426 pins, 0 changes
+    compare: south      38 pins, 0 changes
+    compare: north     106 pins, 0 changes
+    compare: PINS PASS
+
+SLVT cells are 1.19% of the 198,989 cells after the tree (``scripts/check_vt_mix.tcl``).
+
+Global routing
+--------------
+
+Global routing overflowed as on the base (7,220 track edges after five passes, against 2,768 there), with the same
+settings as r06. A run of 30 passes was under way when the session ended.

@@ -17,16 +17,16 @@ on the west and east edges. The design has not been routed yet, so this is the l
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures come
-from `make ci` on a clean clone. Timing figures before routing are from the flow's own reports, with placement
-parasitics, not from sign-off.
+from `make ci` on a clean clone. Timing and clock figures before routing are from the flow's own reports and the clock
+report, with placement parasitics, not from sign-off.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS with OCV | 909 ps, slack not negative | WNS -210.5 ps, TNS -1,171 ns after the tree and its repair | r06 |
 | hold | slack not negative at SS and FF | -73 ps at FF and -91 ps at SS after hold repair (one corner loaded) | r06 |
-| clock skew | at most 10% of the period (own target) | 115 ps at SS, 82 ps at FF between registers of `clk` | r06 |
-| insertion delay | at most 450 ps at SS (own target) | 507 ps mean, 565 ps latest at SS | r06 |
-| macro clock offset | about 60 ps ahead of the register mean at SS | 38 ps ahead on average, from 87 ps ahead to 40 ps behind; 6 of 33 pins behind | r06 |
+| clock skew | at most 10% of the period (own target) | 120.5 ps at SS, 85.1 ps at FF between registers of `clk` (`mee_short`: 147.3, 84.1) | r06, r07 |
+| insertion delay | at most 450 ps at SS (own target) | 495 ps mean, 548 ps latest at SS (`mee_short`: 507, 575) | r06, r07 |
+| macro clock offset | about 60 ps ahead of the register mean at SS | 35 ps ahead on average, from 94 ps ahead to 52 ps behind, 6 of 33 pins behind (`mee_short`: 43 ps ahead on average, none behind) | r06, r07 |
 | global routing | no overflow | 2,768 overflowing track edges after 5 passes (mostly M6); a 30-pass run did not end in this session | r06 |
 | sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
@@ -38,7 +38,7 @@ parasitics, not from sign-off.
 | cells | about 50,000, at most 150,000 logic cells at synthesis | 158,650 logic cells, 178,206 cells at synthesis; 202,550 after the tree | r06 |
 | SLVT share | at most 35% | 1.6% of 202,550 cells (`mee`), 1.2% of 198,989 (`mee_short`) | r06, r07 |
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order | r07 |
-| scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation | r06 |
+| scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the clock-tree netlists of both outlines | r06, r07 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
 | equivalence, RTL match, gate simulation, crossings | pass | pass on the clock-tree database of `mee` | r06, sign-off `--only` |
@@ -72,8 +72,8 @@ What is open (also in `signoff/pending`):
 - Timing after the tree: -210.5 ps of setup, held by clock-gate enable checks and the r05 paths, and hold misses of up
   to 91 ps, at both corners. Hold repair with both corners loaded also chases paths into the register block that
   one-corner sign-off does not see. Issue 2's placed bound (-45 ps) is not met either (-144 ps in r05).
-- The clock tree misses its own targets: 115 ps of skew at SS, 565 ps of insertion, and macro offsets spread from 87
-  ps ahead to 40 ps behind the register mean rather than 60 ps ahead. The non-default rule at the root is taken off before global routing.
+- The clock tree misses its own targets: 120.5 ps of skew at SS, 548 ps of insertion, and macro offsets spread from
+  94 ps ahead to 52 ps behind the register mean rather than 60 ps ahead. The non-default rule at the root is taken off before global routing.
 - Size: 158,650 logic cells at synthesis against the size check's 150,000 and the plan's 50,000.
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
