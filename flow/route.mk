@@ -8,3 +8,6 @@ export DETAILED_ROUTE_END_ITERATION = 3
 # analyses the drop at the block's feed points instead.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# Skip antenna repair after detailed routing, for the same reason as after global routing
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

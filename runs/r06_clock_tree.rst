@@ -72,9 +72,27 @@ pending logic, and beside the east register-file columns. Overflow after five pa
 
 Lowering the layer derating from the platform's 25% to 15% did not remove it (140,217 track edges over 4,867 tiles
 after five passes). The cause is the floorplan: about 180,000 cells in 45,664 um\ :sup:`2` of free core, with the wide
-counter and pending buses channelled along the macro rows. The first full pass routes in detail from this result
-with overflow, for three passes, so that the later checks run once; the fix belongs to the floorplan and the cell
-count.
+counter and pending buses channelled along the macro rows. Most of that overflow came from the clock nets' non-default rule (double width and spacing on 501 root nets), which
+the router kept dropping a few nets at a time. With the rule taken off before routing and the derating at 15%, five
+passes left 2,768 overflowing track edges and thirty passes 940 (743 of them on M6), in 1 h 51 min after 15 min of
+pin access::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1349091        856971           63.52%             1 /  0 / 27
+    M4             1422693        886430           62.31%             2 /  0 / 63
+    M5             1586965        643142           40.53%             1 /  2 / 99
+    M6             1202501        630187           52.41%             4 /  1 / 743
+    Total          8585478       4257388           49.59%             9 /  5 / 940
+
+The flow's antenna step then ran, found no violation (ASAP7 has no antenna rules and no diode cell), and left no
+routes behind it, so the parasitic estimate that follows stopped the stage and the result was not written::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Antenna repair is now skipped after global and detailed routing. The next run repeats global routing, about two
+hours, before the three detailed passes. The remaining
+overflow and the time point to the floorplan and the cell count: the M6 overflow lies where the counter and pending
+buses run along the macro rows.
 
 Failing endpoints after the tree
 --------------------------------

@@ -27,7 +27,7 @@ report, with placement parasitics, not from sign-off.
 | clock skew | at most 10% of the period (own target) | 120.5 ps at SS, 85.1 ps at FF between registers of `clk` (`mee_short`: 147.3, 84.1) | r06, r07 |
 | insertion delay | at most 450 ps at SS (own target) | 495 ps mean, 548 ps latest at SS (`mee_short`: 507, 575) | r06, r07 |
 | macro clock offset | about 60 ps ahead of the register mean at SS | 35 ps ahead on average, from 94 ps ahead to 52 ps behind, 6 of 33 pins behind (`mee_short`: 43 ps ahead on average, none behind) | r06, r07 |
-| global routing | no overflow | 2,768 overflowing track edges after 5 passes (mostly M6); a 30-pass run did not end in this session | r06 |
+| global routing | no overflow | 940 overflowing track edges after 30 passes (743 on M6), down from 2,768 after 5; the result was then lost to the flow's antenna step (EST-0005), which is now skipped | r06 |
 | sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 88.5 cycles | bench `test=workload` |
@@ -67,7 +67,8 @@ What is closed:
 What is open (also in `signoff/pending`):
 
 - Routing. Global routing overflows along the macro rows, where the counter and pending buses run (`runs/r06_clock_tree.rst`);
-  the cause is the cell count in this floorplan. No detailed routing, GDS, DRC, LVS, power, IR drop or routed timing
+  the cause is the cell count in this floorplan. The 30-pass result (940 track edges) was lost to the flow's antenna
+  step, which is now skipped. No detailed routing, GDS, DRC, LVS, power, IR drop or routed timing
   exists yet, and no whole sign-off run has been made on either level.
 - Timing after the tree: -210.5 ps of setup, held by clock-gate enable checks and the r05 paths, and hold misses of up
   to 91 ps, at both corners. Hold repair with both corners loaded also chases paths into the register block that
