@@ -2,6 +2,9 @@
 
 include = "signoff/mee_short.limits.toml"
 design = "design.json"
+# The netlist is some four times the plan's 50,000 cells (signoff/pending, size), so every tool's time-out is
+# stretched by as much
+patience = 4
 
 [files]
 synth = "build/mee/results/asap7/mee/base/1_2_yosys.v"
