@@ -1,0 +1,58 @@
+Routing of both outlines (r08)
+==============================
+
+Run r08 starts both outlines from their clock-tree databases of r06 and r07 (``4_cts.odb``, unchanged) and takes them
+through global routing, detailed routing, filler cells, the final report and the GDS (``make finish``), at 8 threads
+for the base and 6 for the shortened outline. The RTL and netlist are those of r06 (commit ``17080c3``).
+
+Global routing
+--------------
+
+Only the layer derating changed (``flow/route_pre.tcl``). With 15% on every layer, r06 left 940 overflowing track
+edges after 30 passes, 743 of them on M6, in a column across the core at x 108 to 180 um where the macro rows leave M6
+the only horizontal layer, while M5 was 41% used and M7 13%. M6 and M7, which no cell pin reaches, are now not
+derated, M5 is derated by 5%, M3 and M4 by 10% and M2 by 15%.
+
+The base then routed with no overflow after 12 passes, in 27 minutes with 12.6 minutes of pin access::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1349091        795077           58.93%             0 /  0 /  0
+    M3             1942645        962450           49.54%             0 /  0 /  0
+    M4             1435501        821910           57.26%             0 /  0 /  0
+    M5             1725941        454554           26.34%             0 /  0 /  0
+    M6             1555558        747066           48.03%             0 /  0 /  0
+    M7             1576229        125749            7.98%             0 /  0 /  0
+    Total          9584965       3906806           40.76%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2663021 um
+
+The shortened outline kept overflow: 556 track edges after 10 passes, and 544 after 30 (53 minutes of passes), so the
+passes after the tenth gained nothing. All of it is horizontal, 348 edges on M6 and 174 on M5, and the congestion
+report places every overflowing gcell in one column at x 114 to 138 um, over the whole height of the core, where the
+second pair of counter ways starts::
+
+    M5             1630010        503542           30.89%             1 /  4 / 174
+    M6             1477488        597813           40.46%             4 /  0 / 348
+    Total          9019005       3732330           41.38%             8 /  4 / 544
+
+The shortened outline was taken on to detailed routing with this overflow, since the first full pass is to reach every
+check once; the overflow stands in ``signoff/pending``. Its cause is the horizontal demand across that column, which the
+8.64 um of ceded height takes from the band between the macro rows; a floorplan change there is open.
+
+The shortened outline's global routing ran three times. The first, with 10 passes, gave the 556 edges above and was
+stopped in detailed routing so that the 30 passes could be tried. The second was stopped at its fifteenth pass, when
+the base's detailed routing filled the machine's memory (see below). The third gave the 544 edges above.
+
+Detailed routing
+----------------
+
+The base's detailed routing (``DETAILED_ROUTE_END_ITERATION = 3``, which gives four passes, iterations 0 to 3) took
+12 minutes of pin access and then 66 and 79 minutes for the first two passes. It held 42 GB resident on 8 threads,
+and 65 GB once the machine's 47 GB had run out and swap had been added, which slowed each pass by about half. The
+router's violation count after each pass::
+
+    iteration 0   153,873
+    iteration 1    57,420
+
+The shortened outline's detailed routing was held while the base's ran, since the two would not fit in memory at
+once, and was then stopped unrun, so that the base's finishing and whole sign-off run could have the machine. The
+shortened outline therefore ends r08 in global routing.
