@@ -89,6 +89,26 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - 24,874 at the start of placement
      - 198,989 after the tree
+   * - r08
+     - as r06
+     - ``mee``: detailed routing (four passes), filler cells, final report and GDS; whole sign-off run
+     - see ``r08_route.rst`` (sign-off timing)
+     - see ``r08_route.rst``
+     - see ``r08_route.rst``
+     - 0 after 12 passes
+     - 12,949 router violations after four passes
+     - 43,973 with the macros (71% of the core) after routing
+     - 202,550 after the tree
+   * - r08
+     - as r07
+     - ``mee_short``: global routing; detailed routing not run (memory)
+     - \-
+     - \-
+     - \-
+     - 544 track edges after 30 passes
+     - \-
+     - \-
+     - 198,989 after the tree
 
 Records
 -------
@@ -98,3 +118,5 @@ Records
 - ``r05_placement.rst``: placement of the RTL after the timing fixes, on the outline derived again
 - ``r06_clock_tree.rst``: the clock tree of the base outline, its repair, and the congestion that stops global routing
 - ``r07_short.rst``: the shortened outline from the base's scan-inserted netlist
+- ``r08_route.rst``: global and detailed routing of the base to GDS with its whole sign-off run, and global routing of
+  the shortened outline

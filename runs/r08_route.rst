@@ -46,13 +46,40 @@ Detailed routing
 ----------------
 
 The base's detailed routing (``DETAILED_ROUTE_END_ITERATION = 3``, which gives four passes, iterations 0 to 3) took
-12 minutes of pin access and then 66 and 79 minutes for the first two passes. It held 42 GB resident on 8 threads,
+12 minutes of pin access and then 66, 79, 74 and 52 minutes for its four passes (4 h 32 min in all). It held 42 GB resident on 8 threads,
 and 65 GB once the machine's 47 GB had run out and swap had been added, which slowed each pass by about half. The
 router's violation count after each pass::
 
     iteration 0   153,873
     iteration 1    57,420
+    iteration 2    52,732
+    iteration 3    12,949
+
+The 12,949 left after the last pass (``5_route_drc.rpt``) are 5,664 end-of-line keep-outs, 3,239 shorts, 1,732
+metal spacings, 1,318 end-of-line spacings, 611 cut spacings, 238 rechecks, 146 cut shorts and one corner spacing;
+by layer, 24 on M1, 5,287 on M2, 3,397 on M3, 2,614 on M4, 599 on M5 and 259 on M6, and 747 on the cuts V2 to V5, so
+most lie on the layers where the cells' pins are reached.
+More passes would lower the count further (the last pass took it from 52,732 to 12,949), at about an hour each.
 
 The shortened outline's detailed routing was held while the base's ran, since the two would not fit in memory at
 once, and was then stopped unrun, so that the base's finishing and whole sign-off run could have the machine. The
 shortened outline therefore ends r08 in global routing.
+
+Own checks on the routed base
+-----------------------------
+
+The clock report (``scripts/report_clocks.tcl``) on ``6_final.odb`` with the final report's extracted ``6_final.spef``
+fails its own targets::
+
+    clocks: clk      slow registers  24947  insertion min  468.4 mean  543.0 max  619.8 ps  skew  151.4 ps
+    clocks: clk      fast registers  24947  insertion min  285.3 mean  321.9 max  409.8 ps  skew  124.5 ps
+    clocks: ctl_clk  slow registers    103  insertion min  434.1 mean  454.9 max  489.4 ps  skew   55.3 ps
+    clocks: ctl_clk  fast registers    103  insertion min  377.1 mean  394.5 max  423.4 ps  skew   46.3 ps
+
+The 33 macro clock pins are 35.6 ps ahead of the register mean at SS on average, from 43.0 ps behind to 105.3 ps
+ahead, 6 of them behind; 28 lines of the report fail the 30 to 90 ps window or the skew and insertion bounds. Routing added some 30 ps
+of skew and 70 ps of latest insertion at SS to the clock-tree figures of r06 (120.5 and 548 ps), which had placement
+parasitics.
+
+The scan shift simulation (``tests/scan/run.sh``) on the final netlist ``6_final.v`` traced the 16 chains and passed in
+298 s. The Vt mix on ``6_final.odb`` is 1.63% SLVT of 202,550 cells (``scripts/check_vt_mix.tcl``).

@@ -7,12 +7,13 @@ each 4 KB page), held in a 256-block counter cache, and authenticated by a count
 root counter for each region. The block is one flat hardened level, `mee`, in ASAP7 at 1.1 GHz (909 ps) with 23 SRAM
 macros, and has a second outline, `mee_short`, for the change order that cedes a strip along the north edge.
 
-![mee after the clock tree, run r06](doc/images/mee_base_4_cts.png)
+![mee after routing, run r08](doc/images/mee_base_6_final.png)
 
-*`mee` after the clock tree and its repair (run r06): the eight counter SRAMs in a south and a north row on the west
-side, the key store in the north row, the ten pending register files in the east columns, and the NoC and adapter pins
-on the west and east edges. The design has not been routed yet, so this is the latest layout. The picture is made by
-`make picture PICTURE_STAGE=4_cts` (`scripts/layout_picture.py`).*
+*`mee` after detailed routing, filler cells and the final report (run r08), drawn from its final database: the
+counter SRAMs in the south and north rows on the west side under the routing, the pending register files in the east
+columns, and the NoC and adapter pins on the west and east edges. The routing still holds 12,949 violations of the
+router's rules. The picture is made by `make picture PICTURE_STAGE=6_final` (`scripts/layout_picture.py`); the layout
+after the clock tree, where the macros show more plainly, is `doc/images/mee_base_4_cts.png` (run r06).*
 
 ## Targets and results
 
@@ -27,7 +28,8 @@ report, with placement parasitics, not from sign-off.
 | clock skew | at most 10% of the period (own target) | 120.5 ps at SS, 85.1 ps at FF between registers of `clk` (`mee_short`: 147.3, 84.1) | r06, r07 |
 | insertion delay | at most 450 ps at SS (own target) | 495 ps mean, 548 ps latest at SS (`mee_short`: 507, 575) | r06, r07 |
 | macro clock offset | about 60 ps ahead of the register mean at SS | 35 ps ahead on average, from 94 ps ahead to 52 ps behind, 6 of 33 pins behind (`mee_short`: 43 ps ahead on average, none behind) | r06, r07 |
-| global routing | no overflow | 940 overflowing track edges after 30 passes (743 on M6), down from 2,768 after 5; the result was then lost to the flow's antenna step (EST-0005), which is now skipped | r06 |
+| global routing | no overflow | no overflow after 12 passes (`mee`); 544 overflowing track edges after 30 passes in one column at x 114 to 138 um (`mee_short`) | r08 |
+| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); not run (`mee_short`) | r08 |
 | sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 88.5 cycles | bench `test=workload` |
