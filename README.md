@@ -18,16 +18,17 @@ after the clock tree, where the macros show more plainly, is `doc/images/mee_bas
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures come
-from `make ci` on a clean clone. Timing and clock figures before routing are from the flow's own reports and the clock
-report, with placement parasitics, not from sign-off.
+from `make ci` on a clean clone. Timing, drop, DRC and LVS figures of the routed `mee` come from the whole sign-off run
+of r08 (`signoff run signoff/mee.toml`); clock figures come from the own clock report with the extracted parasitics.
+Figures before routing are from the flow's own reports, with placement parasitics.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with OCV | 909 ps, slack not negative | WNS -210.5 ps, TNS -1,171 ns after the tree and its repair | r06 |
-| hold | slack not negative at SS and FF | -73 ps at FF and -91 ps at SS after hold repair (one corner loaded) | r06 |
-| clock skew | at most 10% of the period (own target) | 120.5 ps at SS, 85.1 ps at FF between registers of `clk` (`mee_short`: 147.3, 84.1) | r06, r07 |
-| insertion delay | at most 450 ps at SS (own target) | 495 ps mean, 548 ps latest at SS (`mee_short`: 507, 575) | r06, r07 |
-| macro clock offset | about 60 ps ahead of the register mean at SS | 35 ps ahead on average, from 94 ps ahead to 52 ps behind, 6 of 33 pins behind (`mee_short`: 43 ps ahead on average, none behind) | r06, r07 |
+| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; after the tree, with placement parasitics, the flow read -210.5 ps | r08 sign-off, r06 |
+| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints) | r08 sign-off |
+| clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; after the tree 120.5 and 85.1 (`mee_short`: 147.3, 84.1) | r08, r06, r07 |
+| insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; after the tree 495 and 548 (`mee_short`: 507, 575) | r08, r06, r07 |
+| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind (`mee_short` after the tree: 43 ps ahead on average, none behind) | r08, r07 |
 | global routing | no overflow | no overflow after 12 passes (`mee`); 544 overflowing track edges after 30 passes in one column at x 114 to 138 um (`mee_short`) | r08 |
 | detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); not run (`mee_short`) | r08 |
 | sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
@@ -40,17 +41,21 @@ report, with placement parasitics, not from sign-off.
 | cells | about 50,000, at most 150,000 logic cells at synthesis | 158,650 logic cells, 178,206 cells at synthesis; 202,550 after the tree | r06 |
 | SLVT share | at most 35% | 1.6% of 202,550 cells (`mee`), 1.2% of 198,989 (`mee_short`) | r06, r07 |
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order | r07 |
-| scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the clock-tree netlists of both outlines | r06, r07 |
+| scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlist of `mee` and the clock-tree netlist of `mee_short` | r08, r07 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
-| equivalence, RTL match, gate simulation, crossings | pass | pass on the clock-tree database of `mee` | r06, sign-off `--only` |
-| power, IR drop, DRC, LVS, routed timing | met | not run: the design has not been routed | none |
+| equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the routed database of `mee` | r08 sign-off |
+| IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; an estimate, since the macros' power is the specified figure | r08 sign-off |
+| DRC | no marker | `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more) | r08 sign-off |
+| LVS | clean | `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass | r08 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance | r08 sign-off |
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `17080c3`, the last change to `rtl/`: from here on an
-RTL change needs a reason from a report, a review or a failing test. The first full pass reached the clock tree and
-global routing on both outlines, not detailed routing, the GDS or a whole sign-off run.
+RTL change needs a reason from a report, a review or a failing test. In run r08 the base outline `mee` was routed to
+GDS and run through `signoff run signoff/mee.toml` whole; the shortened outline `mee_short` reached global routing
+only (`runs/r08_route.rst`).
 
 What is closed:
 
@@ -60,26 +65,33 @@ What is closed:
 - The floorplan, pins, power grid, scan replacement, 16 chains, clock tree with the macro branch, and both outlines
   are scripted. The shortened outline holds the base's scan-inserted netlist and keeps the west, east and south pins
   exactly.
-- On the clock-tree database of `mee`, sign-off's equivalence, RTL match (proof and random runs), gate-level simulation
-  of the bench (24 items) and crossing checks pass, and the structure check passes with the fixed port bits listed.
+- On the routed `mee` (r08), sign-off's lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
+  RTL match, structure, crossings, placement, grid, antenna, power and parasitics checks pass, and global routing has
+  no overflow.
 - The own checks are written and each has been seen to fail on a bad input: the four-state reset check, the floorplan
   rule script (starting utilization of both outlines), the Vt mix, the clock report, the pin comparison and the scan
-  shift simulation.
+  shift simulation. The scan shift simulation and the Vt mix pass on the routed `mee`.
 
 What is open (also in `signoff/pending`):
 
-- Routing. Global routing overflows along the macro rows, where the counter and pending buses run (`runs/r06_clock_tree.rst`);
-  the cause is the cell count in this floorplan. The 30-pass result (940 track edges) was lost to the flow's antenna
-  step, which is now skipped. No detailed routing, GDS, DRC, LVS, power, IR drop or routed timing
-  exists yet, and no whole sign-off run has been made on either level.
-- Timing after the tree: -210.5 ps of setup, held by clock-gate enable checks and the r05 paths, and hold misses of up
-  to 91 ps, at both corners. Hold repair with both corners loaded also chases paths into the register block that
-  one-corner sign-off does not see. Issue 2's placed bound (-45 ps) is not met either (-144 ps in r05).
-- The clock tree misses its own targets: 120.5 ps of skew at SS, 548 ps of insertion, and macro offsets spread from
-  94 ps ahead to 52 ps behind the register mean rather than 60 ps ahead. The non-default rule at the root is taken off before global routing.
-- Size: 158,650 logic cells at synthesis against the size check's 150,000 and the plan's 50,000.
+- Routing of `mee`: four detailed-routing passes left 12,949 violations (4 h 32 min, 42 GB), which give sign-off's
+  DRC markers in 14 judged rules and 868 LVS shorts, VDD to VSS among them. More passes, or a less crowded M2 to M4,
+  are needed.
+- `mee_short` is not routed: its global routing keeps 544 overflowing edges in one column at x 114 to 138 um, and its
+  detailed routing would not fit in memory beside the base's, so no GDS or whole sign-off run exists for it, and the
+  pin comparison, clock report and Vt mix have not run on a routed `mee_short`.
+- Timing of the routed `mee`: -642.8 ps of setup at SS, worst from the counter cache's set register into the tree
+  walker's data register, and hold misses of up to 99 ps on the chains' scan inputs. No ECO stage has been run.
+- IR drop of 16.5% on VDD against 3%, worst at the east register files, with 36 feed points a net.
+- Slew on 1,885 pins at SS, most on the scan-enable net.
+- The clock tree misses its own targets on the routed `mee`: 151.4 ps of skew at SS, 619.8 ps of insertion, and
+  macro offsets from 105.3 ps ahead to 43.0 ps behind the register mean.
+- Size: 158,650 logic cells at synthesis against the size check's 150,000 and the plan's 50,000. Issue 2's placed
+  bound (-45 ps) is not met either (-144 ps in r05).
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
+- Six mutants survive the bench (four of the 30 over all modules and two of the 20 in control); each is listed in the
+  sign-off log, and none has a better test yet.
 - The design is one flat level, so no flat-timing script across levels is needed.
 
 ## Sign-off
