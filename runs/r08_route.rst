@@ -83,3 +83,27 @@ ps), which had placement parasitics.
 
 The scan shift simulation (``tests/scan/run.sh``) on the final netlist ``6_final.v`` traced the 16 chains and passed
 in 298 s. The Vt mix on ``6_final.odb`` is 1.63% SLVT of 202,550 cells (``scripts/check_vt_mix.tcl``).
+
+Whole sign-off run of the base
+------------------------------
+
+``signoff run signoff/mee.toml -j 14 --record`` on ``6_final.odb`` and ``6_final.gds`` (``patience = 4``). Lock,
+design, bench, coverage, mutants, gate-level simulation (24 items), equivalence, RTL match (1,715 s), structure,
+crossings, placement, grid, antenna, power and parasitics passed. What failed, with sign-off's own figures:
+
+- slack: setup -642.8 ps at SS (13,906 of 53,639 endpoints, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF, the
+  worst path from ``u_counter_cache.mt_set_q[3]`` to ``u_tree_walker.mt_data_q[86]``; outputs -274.5 ps at SS on
+  ``noc_rdata``; hold -84.6 ps at SS, -86.1 ps at TT and -99.0 ps at FF, on the scan inputs (SI) of chain flops, in
+  both modes.
+- ir: VDD 16.5% (104 mV at ``u_pending_buffer.u_pend_data_1``), VSS 12.5% (78.7 mV at ``u_pend_data_7``), against
+  3%, with the 36 feed points a net of ``power.sources``.
+- drc: 14 judged rules broken on 137 of the die's 684 windows, among them M4.S.2 (242 markers), M4.S.1 (114),
+  M4.AUX.3 (111), M5.S.2 (48), V4.S.1-2-3 (43) and M6.S.2 (30); 104,133 markers in 19 rules that stock blocks also
+  break are not judged.
+- lvs: 868 shorts, VDD to VSS among them; opens, ports and wells passed.
+- electrical: slew over the limit on 1,885 pins at SS, 1,352 at TT and 1,400 at FF, worst 0.956 ns at SS on a
+  scan-enable pin against 0.32 ns; one pin 0.7 fF over its capacitance limit.
+- size: 158,650 cells against 150,000.
+- clocks: port registers up to 51.3 ps from the clock mean at SS and 53.5 ps at FF against 45.45 ps (5 and 16 of
+  2,203), and clock slew up to 147.8 ps at TT against 60 ps on 150 of 25,050 clock pins.
+- exceptions, constrained and sdc passed; their audit took 5,985 s of the run.
