@@ -107,3 +107,13 @@ crossings, placement, grid, antenna, power and parasitics passed. What failed, w
 - clocks: port registers up to 51.3 ps from the clock mean at SS and 53.5 ps at FF against 45.45 ps (5 and 16 of
   2,203), and clock slew up to 147.8 ps at TT against 60 ps on 150 of 25,050 clock pins.
 - exceptions, constrained and sdc passed; their audit took 5,985 s of the run.
+- macros passed, after 6,188 s.
+
+The run was still in its routing check, which traced the layout tile by tile (more than 11 tiles, each some minutes),
+when the session ended, nearly two hours after it started. Routing, goals, levels, faults and record gave no result, no
+verdict line was printed, and ``report.json`` and ``runs/signoff.csv`` were not written. The figures above are those
+printed in the run's log as each check ended.
+
+The power check passed, but its figures were to be printed in ``report.json``. Summed from its per-instance listing
+(``power/instances.tsv``, 405,839 instances with fillers and taps), the workload's power at SS is 144.0 mW: 122.8 mW
+internal, 15.1 mW switching and 6.05 mW leakage, with 101.3 mW in the 23 macros.

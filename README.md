@@ -45,6 +45,7 @@ Figures before routing are from the flow's own reports, with placement parasitic
 | line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
 | equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the routed database of `mee` | r08 sign-off |
+| power on the workload at 909 ps | reported | `mee`: 144.0 mW at SS, 101.3 mW of it in the 23 macros, summed from sign-off's per-instance listing (`power/instances.tsv`), since the run ended before it printed its figures; an estimate, resting on the macros' typical-only models and specified loads | r08 sign-off |
 | IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; an estimate, since the macros' power is the specified figure | r08 sign-off |
 | DRC | no marker | `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more) | r08 sign-off |
 | LVS | clean | `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass | r08 sign-off |
@@ -54,8 +55,9 @@ Figures before routing are from the flow's own reports, with placement parasitic
 
 The design is **not signed off**. The RTL is frozen at commit `17080c3`, the last change to `rtl/`: from here on an
 RTL change needs a reason from a report, a review or a failing test. In run r08 the base outline `mee` was routed to
-GDS and run through `signoff run signoff/mee.toml` whole; the shortened outline `mee_short` reached global routing
-only (`runs/r08_route.rst`).
+GDS and run through `signoff run signoff/mee.toml` whole, though that run was still in its routing check when the
+session ended, so routing, goals, levels, faults and record gave no result and no verdict was printed; the shortened
+outline `mee_short` reached global routing only (`runs/r08_route.rst`).
 
 What is closed:
 
@@ -66,8 +68,8 @@ What is closed:
   are scripted. The shortened outline holds the base's scan-inserted netlist and keeps the west, east and south pins
   exactly.
 - On the routed `mee` (r08), sign-off's lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
-  RTL match, structure, crossings, placement, grid, antenna, power and parasitics checks pass, and global routing has
-  no overflow.
+  RTL match, structure, crossings, placement, macros, grid, antenna, power, parasitics, sdc, constrained and
+  exceptions checks pass, and global routing has no overflow.
 - The own checks are written and each has been seen to fail on a bad input: the four-state reset check, the floorplan
   rule script (starting utilization of both outlines), the Vt mix, the clock report, the pin comparison and the scan
   shift simulation. The scan shift simulation and the Vt mix pass on the routed `mee`.
