@@ -364,6 +364,7 @@ def case_latency():
     four_ways(bench)
     entry_hazards(bench)
     initialise_race(bench)
+    upper_entries(bench)
     return bench
 
 
@@ -398,6 +399,49 @@ def entry_latency(bench):
         s.wait(40)
         s.cfg_latency()
     s.mem_release()
+    bench.drain()
+
+
+def upper_entries(bench):
+    """Writes while held reads fill every pending entry above 23"""
+    s = bench.script
+    # Reads take the lowest free pending entry and writes the highest. Hold the 25th of 63 reads in memory, so that
+    # once the 24 ahead of it are answered only the lowest entries are free. Memory delays the writes' B responses
+    # past the check, so no write entry retires before it. Three writes are far under the NoC slave's limit of 16,
+    # so each AW must still take a free entry.
+    bench.step("writes while held reads fill the upper pending entries")
+    zero = ZeroLines(bench, [line_address(BASE0, page, line) for page in range(3) for line in range(64)], 1)
+    head = line_address(BASE0, 0, 8)
+    held = line_address(BASE0, 1, 8)
+    writes = [line_address(BASE0, 3, line) for line in (59, 60, 61)]
+
+    # cache the pages, which also starts the reads from entry 0
+    for page in range(3):
+        bench.read(line_address(BASE0, page, 63), 1)
+        bench.drain()
+
+    # fill 63 of the 64 entries with reads
+    s.mem_mode(read=(200, 200), write=(600, 600))
+    bench.read(head, 1)
+    zero.reads(23)
+    last_answered = zero.addresses[zero.next - 1]
+    s.mem_hold(address=held)
+    bench.read(held, 1)
+    zero.reads(38)
+
+    # write once the reads ahead of the held one are answered
+    s.wait_line(last_answered)
+    for address in writes:
+        bench.write(address, 1)
+    s.wait(200)
+    s.accepted(39 + len(writes))
+
+    # release the held read and read the lines back
+    s.mem_release()
+    bench.drain()
+    s.mem_mode(read=(0, 0), write=(0, 0))
+    for address in writes:
+        bench.read(address, 1)
     bench.drain()
 
 

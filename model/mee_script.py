@@ -13,6 +13,7 @@ OP_NOC_MODE = 0x05
 OP_MEM_MODE = 0x06
 OP_WATCHDOG = 0x07
 OP_OUTSTANDING = 0x08
+OP_ACCEPTED = 0x09
 OP_CFG_WRITE = 0x10
 OP_CFG_READ = 0x11
 OP_CFG_POLL = 0x12
@@ -98,6 +99,10 @@ class Script:
 
     def outstanding(self, count):
         self.word(OP_OUTSTANDING, arg0=count)
+
+    def accepted(self, count):
+        """Check the requests that the engine has accepted and not yet answered"""
+        self.word(OP_ACCEPTED, arg0=count)
 
     def noc_mode(self, gaps=False, w_early=False, random_ready=False, ar_gap=0):
         self.word(OP_NOC_MODE, arg0=int(gaps) | int(w_early) << 1 | int(random_ready) << 2 | ar_gap << 8)

@@ -14,6 +14,7 @@ module mee_tb;
   localparam logic [7:0] OP_MEM_MODE    = 8'h06;
   localparam logic [7:0] OP_WATCHDOG    = 8'h07;
   localparam logic [7:0] OP_OUTSTANDING = 8'h08;
+  localparam logic [7:0] OP_ACCEPTED    = 8'h09;
   localparam logic [7:0] OP_CFG_WRITE   = 8'h10;
   localparam logic [7:0] OP_CFG_READ    = 8'h11;
   localparam logic [7:0] OP_CFG_POLL    = 8'h12;
@@ -1247,6 +1248,14 @@ module mee_tb;
         if (reads_issued - reads_done + writes_issued - writes_done != int'(arg0)) begin
           fail($sformatf("%0d requests outstanding, expected %0d", reads_issued - reads_done + writes_issued -
                          writes_done, arg0));
+        end
+      end
+
+      // compare the accepted and unanswered requests
+      OP_ACCEPTED: begin
+        if (r_expect.size() + b_expect.size() != int'(arg0)) begin
+          fail($sformatf("%0d requests accepted and unanswered, expected %0d", r_expect.size() + b_expect.size(),
+                         arg0));
         end
       end
 
