@@ -43,7 +43,7 @@ Figures before routing are from the flow's own reports, with placement parasitic
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order | r07 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlist of `mee` and the clock-tree netlist of `mee_short` | r08, r07 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, after `20324e8` |
 | equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the routed database of `mee` | r08 sign-off |
 | power on the workload at 909 ps | reported | `mee`: 144.0 mW at SS, 101.3 mW of it in the 23 macros, summed from sign-off's per-instance listing (`power/instances.tsv`), since the run ended before it printed its figures; an estimate, resting on the macros' typical-only models and specified loads | r08 sign-off |
 | IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; an estimate, since the macros' power is the specified figure | r08 sign-off |
@@ -92,8 +92,19 @@ What is open (also in `signoff/pending`):
   bound (-45 ps) is not met either (-144 ps in r05).
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
-- Six mutants survive the bench (four of the 30 over all modules and two of the 20 in control); each is listed in the
-  sign-off log, and none has a better test yet.
+- Five mutants survive the bench, four of the 30 over all modules and one of the 20 in control (the last run of
+  `signoff run --only mutants`, after mutant 97 got its test in the `latency` run). A trace of every output port in
+  every cycle of the twelve runs was identical with and without each of them, and reading the RTL found no input
+  sequence that would show them, so no test catches them. They stay listed:
+
+  | mutant | change | why no output changes |
+  | --- | --- | --- |
+  | 15 | enable of counter-data macro 3 held high | extra reads in idle cycles, whose data no register takes |
+  | 16 | dispatch idle held high in `STATUS.IDLE` | a request in dispatch is always also an unanswered request of the NoC slave, which clears the bit |
+  | 19 | one match term of pending entry 24, block 0 on lane 1, dropped | block 0 never completes a keystream on that lane |
+  | 28 | reset of `line[0]` in the pending buffer lost | the line address is read only while the entry is live, after it is written |
+  | 107 | tree walker's transfer address taken before the read port settles | every use of the address follows a settled write of it |
+
 - The design is one flat level, so no flat-timing script across levels is needed.
 
 ## Sign-off
