@@ -14,7 +14,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: fourstate fourstate-fault all synth floorplan place cts grt route finish scan-netlist short place-timing power-sources \
+.PHONY: fourstate fourstate-fault all synth floorplan place cts grt route finish eco scan-netlist short place-timing power-sources \
   signoff views picture \
   report-placed check-placed check-floorplan check-floorplan-fault early ci ci-signoff model clean-flow
 
@@ -160,6 +160,27 @@ picture:
 	  $(OPENROAD) flow/write_def.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/$(FLOW_VARIANT)_$(PICTURE_STAGE).def \
 	  doc/images/mee_$(FLOW_VARIANT)_$(PICTURE_STAGE).png
+
+# Timing ECO on the routed base, as a variant of its own that the final report and the GDS are made from
+include flow/eco.mk
+ECO_RESULTS := $(BUILD)/results/asap7/mee/eco
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_route.tcl $(foreach stage,synth floorplan place cts grt route finish,$(BASE_RESULTS)/stamp.$(stage))
+ORFS_ECO := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+eco:
+	$(MAKE) --no-print-directory finish FLOW_VARIANT=base
+	if ! $(STAMP) fresh $(ECO_RESULTS) eco $(ECO_INPUTS) || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	  $(STAMP) check $(ECO_RESULTS) eco $(ECO_INPUTS) && \
+	  cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb && \
+	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc && \
+	  MEE_ECO_SPEF=$(ROOT)/$(BASE_RESULTS)/6_final.spef $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=fast \
+	    RUN_LOG_NAME_STEM=5_eco && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS_ECO) do-6_report do-gds && \
+	  $(STAMP) write $(ECO_RESULTS) eco $(ECO_INPUTS); \
+	fi
 
 # Own checks on both layouts
 SHORT_RESULTS := $(BUILD)/results/asap7/mee/short

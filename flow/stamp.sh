@@ -4,6 +4,7 @@
 # stamp.sh check RESULTS STAGE FILE...   clears the stage and every later one when the files' content differs from
 #                                       the stamp of the last good run, and otherwise touches its results, so that
 #                                       the flow's own date rules don't redo it
+# stamp.sh fresh RESULTS STAGE FILE...   succeeds only when the stage's stamp matches the files' content
 # stamp.sh write RESULTS STAGE FILE...   records, after the stage has run, the content it was started with
 set -euo pipefail
 
@@ -12,8 +13,8 @@ results=$2
 stage=$3
 shift 3
 
-stages=(synth floorplan place cts grt route finish)
-prefixes=("1_" "2_" "3_" "4_" "5_1_" "5_2_ 5_3_ 5_route" "6_")
+stages=(synth floorplan place cts grt route finish eco)
+prefixes=("1_" "2_" "3_" "4_" "5_1_" "5_2_ 5_3_ 5_route" "6_" "5_eco 6_")
 
 # Hash the input files and the settings that reach the flow
 digest=$( (for file in "$@"; do
@@ -57,6 +58,10 @@ case $action in
     done
     mkdir -p "$results"
     echo "$digest" > "$stamp.pending"
+    ;;
+  fresh)
+    # Succeed when the stage's stamp matches its inputs
+    [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]
     ;;
   write)
     # Record the content that the stage was started with
