@@ -109,6 +109,26 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - \-
      - 198,989 after the tree
+   * - r09
+     - as r07
+     - ``mee_short``: detailed routing (four passes), filler cells, final report and GDS; whole sign-off run
+     - see ``r09_short_eco.rst`` (sign-off timing)
+     - see ``r09_short_eco.rst``
+     - see ``r09_short_eco.rst``
+     - 544 track edges after 30 passes (r08's global routing)
+     - 62,778 router violations after four passes
+     - \-
+     - 198,989 after the tree
+   * - r09
+     - as r08
+     - ``mee`` timing ECO: repair at the fast corner and incremental global routing; detailed routing not run
+     - -288.0 at FF before the ECO (extracted); -518.7 at FF after it on global-routing estimates
+     - \-
+     - -99.0 at FF before (extracted), +5.0 after repair, -63.7 on global-routing estimates
+     - congestion reported, figure not printed
+     - \-
+     - +1.9% for 11,664 hold buffers
+     - 202,550 plus 11,691
 
 Records
 -------
@@ -120,3 +140,5 @@ Records
 - ``r07_short.rst``: the shortened outline from the base's scan-inserted netlist
 - ``r08_route.rst``: global and detailed routing of the base to GDS with its whole sign-off run, and global routing of
   the shortened outline
+- ``r09_short_eco.rst``: detailed routing of the shortened outline to GDS with its whole sign-off run, and the base's
+  timing ECO to global routing
