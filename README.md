@@ -13,24 +13,25 @@ macros, and has a second outline, `mee_short`, for the change order that cedes a
 counter SRAMs in the south and north rows on the west side under the routing, the pending register files in the east
 columns, and the NoC and adapter pins on the west and east edges. The routing still holds 12,949 violations of the
 router's rules. The picture is made by `make picture PICTURE_STAGE=6_final` (`scripts/layout_picture.py`); the layout
-after the clock tree, where the macros show more plainly, is `doc/images/mee_base_4_cts.png` (run r06).*
+after the clock tree, where the macros show more plainly, is `doc/images/mee_base_4_cts.png` (run r06), and the
+routed `mee_short` is `doc/images/mee_short_6_final.png` (run r09).*
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures come
-from `make ci` on a clean clone. Timing, drop, DRC and LVS figures of the routed `mee` come from the whole sign-off run
-of r08 (`signoff run signoff/mee.toml`); clock figures come from the own clock report with the extracted parasitics.
-Figures before routing are from the flow's own reports, with placement parasitics.
+from `make ci` on a clean clone. Timing, drop, DRC and LVS figures of the routed levels come from the whole sign-off
+runs of r08 (`signoff run signoff/mee.toml`) and r09 (`signoff run signoff/mee_short.toml`), both stopped before their
+verdicts; clock figures come from the own clock report with the extracted parasitics. Figures before routing are from the flow's own reports, with placement parasitics.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; after the tree, with placement parasitics, the flow read -210.5 ps | r08 sign-off, r06 |
-| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints) | r08 sign-off |
-| clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; after the tree 120.5 and 85.1 (`mee_short`: 147.3, 84.1) | r08, r06, r07 |
-| insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; after the tree 495 and 548 (`mee_short`: 507, 575) | r08, r06, r07 |
-| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind (`mee_short` after the tree: 43 ps ahead on average, none behind) | r08, r07 |
+| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; routed `mee_short`: -721.9 ps at SS, -205.4 ps at FF | r08, r09 sign-off |
+| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF | r08, r09 sign-off |
+| clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9 | r08, r09 |
+| insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3 | r08, r09 |
+| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind | r08, r09 |
 | global routing | no overflow | no overflow after 12 passes (`mee`); 544 overflowing track edges after 30 passes in one column at x 114 to 138 um (`mee_short`) | r08 |
-| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); not run (`mee_short`) | r08 |
+| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`) | r08, r09 |
 | sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 88.5 cycles | bench `test=workload` |
@@ -39,25 +40,26 @@ Figures before routing are from the flow's own reports, with placement parasitic
 | outline, `mee` | about 2:1, long east-west | die 356.4 x 181.44 um (64,665.2 um2), core 352.08 x 177.12 um | r06 |
 | outline, `mee_short` | north strip of 6.25% of the free area ceded | die 356.4 x 172.8 um (61,585.9 um2), strip 8.64 um | r07 |
 | cells | about 50,000, at most 150,000 logic cells at synthesis | 158,650 logic cells, 178,206 cells at synthesis; 202,550 after the tree | r06 |
-| SLVT share | at most 35% | 1.6% of 202,550 cells (`mee`), 1.2% of 198,989 (`mee_short`) | r06, r07 |
-| pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order | r07 |
-| scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlist of `mee` and the clock-tree netlist of `mee_short` | r08, r07 |
+| SLVT share | at most 35% | 1.63% of 202,550 cells on the routed `mee`, 1.19% of 198,989 on the routed `mee_short` | r08, r09 |
+| pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases | r09 |
+| scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, after `20324e8` |
 | equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the routed database of `mee` | r08 sign-off |
 | power on the workload at 909 ps | reported | `mee`: 144.0 mW at SS, 101.3 mW of it in the 23 macros, summed from sign-off's per-instance listing (`power/instances.tsv`), since the run ended before it printed its figures; an estimate, resting on the macros' typical-only models and specified loads | r08 sign-off |
 | IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; an estimate, since the macros' power is the specified figure | r08 sign-off |
-| DRC | no marker | `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more) | r08 sign-off |
-| LVS | clean | `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass | r08 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance | r08 sign-off |
+| DRC | no marker | `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more); `mee_short`: 16 of 19 items fail on 130 of 648 windows (M4.S.2 1,311 markers and more) | r08, r09 sign-off |
+| LVS | clean | `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass; `mee_short`: 573 shorts, VDD to VSS among them | r08, r09 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance; `mee_short`: 1,125 pins over the slew limit at SS, 5 over their capacitance | r08, r09 sign-off |
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `17080c3`, the last change to `rtl/`: from here on an
-RTL change needs a reason from a report, a review or a failing test. In run r08 the base outline `mee` was routed to
-GDS and run through `signoff run signoff/mee.toml` whole, though that run was still in its routing check when the
-session ended, so routing, goals, levels, faults and record gave no result and no verdict was printed; the shortened
-outline `mee_short` reached global routing only (`runs/r08_route.rst`).
+RTL change needs a reason from a report, a review or a failing test. Both outlines are routed to GDS: the base `mee`
+in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that leave violations
+(12,949 and 62,778). Each was run through `signoff run` whole, and each run was stopped at the end of its session
+before it printed a verdict (`runs/r08_route.rst`, `runs/r09_short_eco.rst`), so `runs/signoff.csv` has not been
+written. A timing ECO stage for the base (`make eco`) has run to its global routing.
 
 What is closed:
 
@@ -69,25 +71,28 @@ What is closed:
   exactly.
 - On the routed `mee` (r08), sign-off's lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
   RTL match, structure, crossings, placement, macros, grid, antenna, power, parasitics, sdc, constrained and
-  exceptions checks pass, and global routing has no overflow.
+  exceptions checks pass, and global routing has no overflow. On the routed `mee_short` (r09), lock, design, bench,
+  structure, coverage, frozen, equivalence, crossings, gate-level simulation, mutants, RTL match, antenna, placement,
+  grid, corners and parasitics pass.
 - The own checks are written and each has been seen to fail on a bad input: the four-state reset check, the floorplan
   rule script (starting utilization of both outlines), the Vt mix, the clock report, the pin comparison and the scan
-  shift simulation. The scan shift simulation and the Vt mix pass on the routed `mee`.
+  shift simulation. The scan shift simulation, the Vt mix and the pin comparison pass on both routed outlines (r08, r09).
 
 What is open (also in `signoff/pending`):
 
-- Routing of `mee`: four detailed-routing passes left 12,949 violations (4 h 32 min, 42 GB), which give sign-off's
-  DRC markers in 14 judged rules and 868 LVS shorts, VDD to VSS among them. More passes, or a less crowded M2 to M4,
-  are needed.
-- `mee_short` is not routed: its global routing keeps 544 overflowing edges in one column at x 114 to 138 um, and its
-  detailed routing would not fit in memory beside the base's, so no GDS or whole sign-off run exists for it, and the
-  pin comparison, clock report and Vt mix have not run on a routed `mee_short`.
+- Routing: four detailed-routing passes left 12,949 violations on `mee` (4 h 32 min on 8 threads) and 62,778 on
+  `mee_short` (4 h 1 min on 14 threads, 47 GB). On both, the largest group lies in the band between the macro rows at
+  counter-data way 2 and the channel east of it (x 96 to 144 um), where `mee_short`'s global routing also kept 544
+  overflowing edges. A floorplan change there is the next step; none has been tried.
 - Timing of the routed `mee`: -642.8 ps of setup at SS, worst from the counter cache's set register into the tree
-  walker's data register, and hold misses of up to 99 ps on the chains' scan inputs. No ECO stage has been run.
+  walker's data register, and hold misses of up to 99 ps on the chains' scan inputs. The ECO stage repairs the hold
+  misses with 11,664 buffers (+5.0 ps at FF on the extracted wires) but has not been routed in detail, so sign-off
+  has not read it.
 - IR drop of 16.5% on VDD against 3%, worst at the east register files, with 36 feed points a net.
 - Slew on 1,885 pins at SS, most on the scan-enable net.
-- The clock tree misses its own targets on the routed `mee`: 151.4 ps of skew at SS, 619.8 ps of insertion, and
-  macro offsets from 105.3 ps ahead to 43.0 ps behind the register mean.
+- The clock tree misses its own targets on both routed outlines: 151.4 ps of skew at SS and 619.8 ps of insertion on
+  `mee`, 252.1 ps and 714.3 ps on `mee_short`, with macro offsets from 105.3 ps ahead to 43.0 ps behind the register
+  mean on `mee` and from 106.0 ps ahead to 39.3 ps behind on `mee_short`.
 - Size: 158,650 logic cells at synthesis against the size check's 150,000 and the plan's 50,000. Issue 2's placed
   bound (-45 ps) is not met either (-144 ps in r05).
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
@@ -125,6 +130,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check and its fault, the flow through placement of `mee` with its checks, `signoff run --early` on both levels, and the floorplan rule script with its fault (about 50 minutes on eight threads) |
 | `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short` |
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
+| `make eco` | the timing ECO on the routed `mee`: slew and hold repair at the fast corner, incremental routing, final report and GDS, as variant `eco` |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own checks (hours) |
 | `make views` | the hand-off views of a level: abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF |
 | `make check-clocks`, `check-vt-mix`, `check-utilization`, `compare-pins`, `scan-sim` | the own checks on both levels, each with a `-fault` target that must fail |
