@@ -57,8 +57,8 @@ verdicts; clock figures come from the own clock report with the extracted parasi
 The design is **not signed off**. The RTL is frozen at commit `17080c3`, the last change to `rtl/`: from here on an
 RTL change needs a reason from a report, a review or a failing test. Both outlines are routed to GDS: the base `mee`
 in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that leave violations
-(12,949 and 62,778). Each was run through `signoff run` whole, and each run was stopped at the end of its session
-before it printed a verdict (`runs/r08_route.rst`, `runs/r09_short_eco.rst`), so `runs/signoff.csv` has not been
+(12,949 and 62,778). Each was run through `signoff run` whole, and each run was stopped before it printed a
+verdict (`runs/r08_route.rst`, `runs/r09_short_eco.rst`), so `runs/signoff.csv` has not been
 written. A timing ECO stage for the base (`make eco`) has run to its global routing.
 
 What is closed:
@@ -88,6 +88,8 @@ What is open (also in `signoff/pending`):
   walker's data register, and hold misses of up to 99 ps on the chains' scan inputs. The ECO stage repairs the hold
   misses with 11,664 buffers (+5.0 ps at FF on the extracted wires) but has not been routed in detail, so sign-off
   has not read it.
+- Timing of the routed `mee_short`: -721.9 ps of setup at SS, worst from the tree walker into counter-data macro 0's
+  write data, and hold misses of up to 203.5 ps at SS on scan inputs; the ECO has not been applied to it.
 - IR drop of 16.5% on VDD against 3%, worst at the east register files, with 36 feed points a net.
 - Slew on 1,885 pins at SS, most on the scan-enable net.
 - The clock tree misses its own targets on both routed outlines: 151.4 ps of skew at SS and 619.8 ps of insertion on
