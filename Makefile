@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: fourstate fourstate-fault all synth floorplan place cts grt route finish eco scan-netlist short place-timing power-sources \
-  signoff views picture \
+  signoff views picture hotspots \
   report-placed check-placed check-floorplan check-floorplan-fault early ci ci-signoff model clean-flow
 
 all: place
@@ -160,6 +160,12 @@ picture:
 	  $(OPENROAD) flow/write_def.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py build/pictures/$(FLOW_VARIANT)_$(PICTURE_STAGE).def \
 	  doc/images/mee_$(FLOW_VARIANT)_$(PICTURE_STAGE).png
+
+# Where the detailed router's markers lie on a routed level, against the cells and pins under them
+hotspots:
+	MEE_DB=$(RESULTS)/6_final.odb MEE_DRC_REPORT=$(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/5_route_drc.rpt \
+	  $(OPENROAD) scripts/route_hotspots.tcl > $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
+	tail -n 11 $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
 
 # Timing ECO on the routed base, as a variant of its own that the final report and the GDS are made from
 include flow/eco.mk

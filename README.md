@@ -134,6 +134,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
 | `make eco` | the timing ECO on the routed `mee`: slew and hold repair at the fast corner, incremental routing, final report and GDS, as variant `eco` |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own checks (hours) |
+| `make hotspots` | where the router's markers of a routed level lie, in bins of 12 um with the cells' utilization and pin density under them and the units of the marked nets (`scripts/route_hotspots.tcl`); add `FLOW_VARIANT=short` |
 | `make views` | the hand-off views of a level: abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF |
 | `make check-clocks`, `check-vt-mix`, `check-utilization`, `compare-pins`, `scan-sim` | the own checks on both levels, each with a `-fault` target that must fail |
 | `make model` | the two Murphi models (outside CI) |
