@@ -11,7 +11,14 @@ OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # DFFHQx4 has no scan twin, and the platform file overwrites DONT_USE_CELLS, so it is given here.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+# The trial variants 'band' and 'stagger' read flow/band.mk and flow/stagger.mk, which include flow/config.mk
+TRIAL_VARIANTS := band stagger
+ifneq ($(filter $(FLOW_VARIANT),$(TRIAL_VARIANTS)),)
+DESIGN_CONFIG := $(ROOT)/flow/$(FLOW_VARIANT).mk
+else
+DESIGN_CONFIG := $(ROOT)/flow/config.mk
+endif
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: fourstate fourstate-fault all synth floorplan place cts grt route finish eco scan-netlist short place-timing power-sources \
@@ -30,6 +37,12 @@ SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/config.mk
 endif
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl \
   flow/pdn_check.tcl constraints/mee_func.sdc
+ifeq ($(FLOW_VARIANT),band)
+FLOORPLAN_INPUTS += flow/band.mk flow/band_density.tcl
+endif
+ifeq ($(FLOW_VARIANT),stagger)
+FLOORPLAN_INPUTS += flow/stagger.mk flow/macros_stagger.tcl
+endif
 PLACE_INPUTS := flow/scan_stitch.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS := flow/grt.mk flow/route_pre.tcl

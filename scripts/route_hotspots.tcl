@@ -1,6 +1,6 @@
 # Where the detailed router's markers lie, against the cells under them.
 #
-# Reads a database and the router's marker report (5_route_drc.rpt), bins the die in squares of MEE_BIN um, and
+# Reads a database and the router's marker report (5_route_drc.rpt, or a global router's congestion report), bins the die in squares of MEE_BIN um, and
 # prints for each bin the standard-cell utilization of its free area, the cell pins per 10 um2 and the number of
 # markers, then the bins with the most markers, the layers of their markers and the units that their nets belong
 # to. A missing input, an unreadable marker line or a report with no marker stops the script with an error.
@@ -96,6 +96,8 @@ set sources {}
 set report [open $::env(MEE_DRC_REPORT)]
 while {[gets $report line] >= 0} {
   if {[regexp {^violation type:} $line]} {
+    continue
+  } elseif {[regexp {^\s*comment:} $line]} {
     continue
   } elseif {[regexp {^\s*srcs:(.*)$} $line -> list]} {
     set sources [regexp -all -inline {net:\S+} $list]
