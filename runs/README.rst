@@ -129,6 +129,28 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - +1.9% for 11,664 hold buffers
      - 202,550 plus 11,691
+   * - r10
+     - as r07
+     - ``mee`` and ``mee_short``: whole sign-off runs to their verdicts (SIGNOFF OPEN on both), on the databases of r08
+       and r09
+     - -642.8 (``mee``), -721.9 (``mee_short``)
+     - -1,797,000 (``mee``), -1,636,000 (``mee_short``)
+     - -99.0 (``mee``, FF), -203.5 (``mee_short``, SS)
+     - as r08 and r09
+     - 12,751 and 51,094 router-rule markers in sign-off's routing check; 618 and 3,580 judged DRC markers
+     - 27,037.1 (``mee``), 26,571.1 (``mee_short``) after routing, from sign-off
+     - 202,550 and 198,989
+   * - r11
+     - as r07
+     - floorplan trials on the base netlist, to placement and a global-routing probe (``band``, ``stagger``)
+     - \-
+     - \-
+     - \-
+     - probe at 0.30 derating: 26,220 edges on the base's placement, 54,559 with staggered rows; the band trial did
+       not place legally
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -142,3 +164,7 @@ Records
   the shortened outline
 - ``r09_short_eco.rst``: detailed routing of the shortened outline to GDS with its whole sign-off run, and the base's
   timing ECO to global routing
+- ``r10_signoff.rst``: whole sign-off runs of both routed levels to their verdicts, with the routing, power and drop
+  figures that they gave for the first time
+- ``r11_floorplan_trials.rst``: where the routing violations come from (``make hotspots``), a global-routing probe,
+  and two floorplan trials judged at placement

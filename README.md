@@ -19,19 +19,20 @@ routed `mee_short` is `doc/images/mee_short_6_final.png` (run r09).*
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures come
-from `make ci` on a clean clone. Timing, drop, DRC and LVS figures of the routed levels come from the whole sign-off
-runs of r08 (`signoff run signoff/mee.toml`) and r09 (`signoff run signoff/mee_short.toml`), both stopped before their
-verdicts; clock figures come from the own clock report with the extracted parasitics. Figures before routing are from the flow's own reports, with placement parasitics.
+from `make ci` on a clean clone. Timing, power, drop, routing, DRC and LVS figures of the routed levels come from the
+whole sign-off runs of r10 (`signoff run signoff/mee.toml` and `signoff run signoff/mee_short.toml`, on the databases
+of r08 and r09), which both ended SIGNOFF OPEN; skew and insertion figures come from the own clock report with the
+extracted parasitics. Figures before routing are from the flow's own reports, with placement parasitics.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; routed `mee_short`: -721.9 ps at SS, -205.4 ps at FF | r08, r09 sign-off |
-| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF | r08, r09 sign-off |
+| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; routed `mee_short`: -721.9 ps at SS, -205.4 ps at FF | r10 sign-off |
+| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF | r10 sign-off |
 | clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9 | r08, r09 |
 | insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3 | r08, r09 |
 | macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind | r08, r09 |
 | global routing | no overflow | no overflow after 12 passes (`mee`); 544 overflowing track edges after 30 passes in one column at x 114 to 138 um (`mee_short`) | r08 |
-| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`) | r08, r09 |
+| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either | r08, r09; r10 sign-off |
 | sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 88.5 cycles | bench `test=workload` |
@@ -45,21 +46,21 @@ verdicts; clock figures come from the own clock report with the extracted parasi
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, after `20324e8` |
-| equivalence, RTL match, gate simulation, crossings, structure | pass | pass on the routed database of `mee` | r08 sign-off |
-| power on the workload at 909 ps | reported | `mee`: 144.0 mW at SS, 101.3 mW of it in the 23 macros, summed from sign-off's per-instance listing (`power/instances.tsv`), since the run ended before it printed its figures; an estimate, resting on the macros' typical-only models and specified loads | r08 sign-off |
-| IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; an estimate, since the macros' power is the specified figure | r08 sign-off |
-| DRC | no marker | `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more); `mee_short`: 16 of 19 items fail on 130 of 648 windows (M4.S.2 1,311 markers and more) | r08, r09 sign-off |
-| LVS | clean | `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass; `mee_short`: 573 shorts, VDD to VSS among them | r08, r09 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance; `mee_short`: 1,125 pins over the slew limit at SS, 5 over their capacitance | r08, r09 sign-off |
+| equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on the routed databases of `mee` and `mee_short`, and frozen on `mee_short` | r10 sign-off |
+| power on the workload at 909 ps | reported | `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r10 sign-off |
+| IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; `mee_short`: VDD 16.4%, VSS 11.7%; estimates, since the macros' power is the specified figure | r10 sign-off |
+| DRC | no marker | `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more); `mee_short`: 16 of 19 items fail on 130 of 648 windows (M4.S.2 1,311 markers and more) | r10 sign-off |
+| LVS | clean | `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass; `mee_short`: 573 shorts, VDD to VSS among them | r10 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance; `mee_short`: 1,125 pins over the slew limit at SS, 5 over their capacitance | r10 sign-off |
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `17080c3`, the last change to `rtl/`: from here on an
 RTL change needs a reason from a report, a review or a failing test. Both outlines are routed to GDS: the base `mee`
 in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that leave violations
-(12,949 and 62,778). Each was run through `signoff run` whole, and each run was stopped before it printed a
-verdict (`runs/r08_route.rst`, `runs/r09_short_eco.rst`), so `runs/signoff.csv` has not been
-written. A timing ECO stage for the base (`make eco`) has run to its global routing.
+(12,949 and 62,778). Each has been run through `signoff run` whole to its verdict (run r10,
+`runs/r10_signoff.rst`): **SIGNOFF OPEN** on both, every failing item in `signoff/pending`, and the main figures in
+`runs/signoff.csv`. A timing ECO stage for the base (`make eco`) has run to its global routing.
 
 What is closed:
 
@@ -69,11 +70,10 @@ What is closed:
 - The floorplan, pins, power grid, scan replacement, 16 chains, clock tree with the macro branch, and both outlines
   are scripted. The shortened outline holds the base's scan-inserted netlist and keeps the west, east and south pins
   exactly.
-- On the routed `mee` (r08), sign-off's lock, design, bench, coverage, mutants, gate-level simulation, equivalence,
-  RTL match, structure, crossings, placement, macros, grid, antenna, power, parasitics, sdc, constrained and
-  exceptions checks pass, and global routing has no overflow. On the routed `mee_short` (r09), lock, design, bench,
-  structure, coverage, frozen, equivalence, crossings, gate-level simulation, mutants, RTL match, antenna, placement,
-  grid, corners and parasitics pass.
+- On both routed levels (r10), sign-off's lock, design, bench, structure, coverage, equivalence, placement,
+  gate-level simulation, mutants, crossings, RTL match, grid, macros, power, parasitics, corners, exceptions,
+  constrained, sdc and goals checks pass, and frozen on `mee_short`; no signal net is open. The base's global routing
+  has no overflow.
 - The own checks are written and each has been seen to fail on a bad input: the four-state reset check, the floorplan
   rule script (starting utilization of both outlines), the Vt mix, the clock report, the pin comparison and the scan
   shift simulation. The scan shift simulation, the Vt mix and the pin comparison pass on both routed outlines (r08, r09).
@@ -81,9 +81,15 @@ What is closed:
 What is open (also in `signoff/pending`):
 
 - Routing: four detailed-routing passes left 12,949 violations on `mee` (4 h 32 min on 8 threads) and 62,778 on
-  `mee_short` (4 h 1 min on 14 threads, 47 GB). On both, the largest group lies in the band between the macro rows at
-  counter-data way 2 and the channel east of it (x 96 to 144 um), where `mee_short`'s global routing also kept 544
-  overflowing edges. A floorplan change there is the next step; none has been tried.
+  `mee_short` (4 h 1 min on 14 threads, 47 GB); sign-off's routing check counts 12,751 and 51,094 markers, and
+  3,040 and 16,690 shorts in the wires. The markers lie on M2 to M4 between the macro rows, at the counter cache and
+  the tree walker (x 96 to 192 um on `mee`, 108 to 144 on `mee_short`), where cells fill no more of the area than
+  elsewhere (`make hotspots`, run r11). A global-routing probe with every layer derated by 0.30 leaves 26,220
+  overflowing edges on the base's placement, 96% of them on the east-west layers, which over the two macro rows is
+  M6 alone. Two floorplan trials were judged at placement and both rejected (`runs/r11_floorplan_trials.rst`): a
+  partial placement blockage over the band made global placement diverge, and staggered macro rows doubled the
+  probe's overflow. More detailed-routing passes, a narrower datapath between the counter cache and the tree walker,
+  or a larger core are what is left; none has been tried.
 - Timing of the routed `mee`: -642.8 ps of setup at SS, worst from the counter cache's set register into the tree
   walker's data register, and hold misses of up to 99 ps on the chains' scan inputs. The ECO stage repairs the hold
   misses with 11,664 buffers (+5.0 ps at FF on the extracted wires) but has not been routed in detail, so sign-off
@@ -130,10 +136,11 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check and its fault, the flow through placement of `mee` with its checks, `signoff run --early` on both levels, and the floorplan rule script with its fault (about 50 minutes on eight threads) |
-| `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short` |
+| `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short`, or `FLOW_VARIANT=band` or `stagger` for the floorplan trials of r11 (`flow/band.mk`, `flow/stagger.mk`), whose synthesis gives the base's netlist |
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
 | `make eco` | the timing ECO on the routed `mee`: slew and hold repair at the fast corner, incremental routing, final report and GDS, as variant `eco` |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own checks (hours) |
+| `scripts/grt_probe.tcl` | the global-routing probe of r11: a placed database routed with every layer derated by 0.30, its overflow written as a marker report for `make hotspots`'s script (`MEE_DB`, `MEE_PROBE_REPORT`) |
 | `make hotspots` | where the router's markers of a routed level lie, in bins of 12 um with the cells' utilization and pin density under them and the units of the marked nets (`scripts/route_hotspots.tcl`); add `FLOW_VARIANT=short` |
 | `make views` | the hand-off views of a level: abstract, Liberty at SS and FF, netlist, SDC, GDS and SPEF |
 | `make check-clocks`, `check-vt-mix`, `check-utilization`, `compare-pins`, `scan-sim` | the own checks on both levels, each with a `-fault` target that must fail |
