@@ -152,6 +152,18 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - \-
 
+   * - r12
+     - as r07
+     - ``mee`` timing ECO again from the start (``make eco``): repair and incremental global routing as in r09, then
+       detailed routing, which stopped in its first pass (``DRT-1231``, a scan-enable pin with no access point)
+     - -518.7 at FF after the ECO on global-routing estimates
+     - \-
+     - +5.0 after repair (extracted), -63.7 on global-routing estimates
+     - congestion reported
+     - \-
+     - +1.9% for 11,664 hold buffers
+     - 202,550 plus 11,691
+
 Records
 -------
 
@@ -168,3 +180,5 @@ Records
   figures that they gave for the first time
 - ``r11_floorplan_trials.rst``: where the routing violations come from (``make hotspots``), a global-routing probe,
   and two floorplan trials judged at placement
+- ``r12_eco_route.rst``: the base's timing ECO from the start, and its detailed routing stopped by a pin without
+  access

@@ -60,7 +60,8 @@ RTL change needs a reason from a report, a review or a failing test. Both outlin
 in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that leave violations
 (12,949 and 62,778). Each has been run through `signoff run` whole to its verdict (run r10,
 `runs/r10_signoff.rst`): **SIGNOFF OPEN** on both, every failing item in `signoff/pending`, and the main figures in
-`runs/signoff.csv`. A timing ECO stage for the base (`make eco`) has run to its global routing.
+`runs/signoff.csv`. A timing ECO stage for the base (`make eco`) runs to its global routing; its detailed routing
+stopped in its first pass on a pin without an access point (run r12, `runs/r12_eco_route.rst`).
 
 What is closed:
 
@@ -92,8 +93,9 @@ What is open (also in `signoff/pending`):
   or a larger core are what is left; none has been tried.
 - Timing of the routed `mee`: -642.8 ps of setup at SS, worst from the counter cache's set register into the tree
   walker's data register, and hold misses of up to 99 ps on the chains' scan inputs. The ECO stage repairs the hold
-  misses with 11,664 buffers (+5.0 ps at FF on the extracted wires) but has not been routed in detail, so sign-off
-  has not read it.
+  misses with 11,664 buffers (+5.0 ps at FF on the extracted wires), but its detailed routing stopped in the first
+  pass (run r12: `DRT-1231` on a scan-enable pin that the ECO did not touch, with 46 GB held at 20% of the pass),
+  so sign-off has not read it. The next attempt destroys the wires of the nets on such pins too.
 - Timing of the routed `mee_short`: -721.9 ps of setup at SS, worst from the tree walker into counter-data macro 0's
   write data, and hold misses of up to 203.5 ps at SS on scan inputs; the ECO has not been applied to it.
 - IR drop of 16.5% on VDD against 3%, worst at the east register files, with 36 feed points a net.
@@ -101,7 +103,7 @@ What is open (also in `signoff/pending`):
 - The clock tree misses its own targets on both routed outlines: 151.4 ps of skew at SS and 619.8 ps of insertion on
   `mee`, 252.1 ps and 714.3 ps on `mee_short`, with macro offsets from 105.3 ps ahead to 43.0 ps behind the register
   mean on `mee` and from 106.0 ps ahead to 39.3 ps behind on `mee_short`.
-- Size: 158,650 logic cells at synthesis against the size check's 150,000 and the plan's 50,000. Issue 2's placed
+- Size: 158,650 logic cells at synthesis against the size check's 150,000 and the plan's 50,000. The trial netlist's placed
   bound (-45 ps) is not met either (-144 ps in r05).
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
