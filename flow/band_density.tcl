@@ -4,7 +4,7 @@
 #
 # The router's markers of both routed outlines lie mostly in that band and its channel (runs r08 and r09,
 # make hotspots), where the counter cache's and the tree walker's wide buses meet the macro pins, at a cell
-# utilization no higher than elsewhere. The placer's routability mode had no free area left to spread them: its
+# utilization within the range of the bins without markers. The placer's routability mode had no free area left to spread them: its
 # fillers were used up after two of its iterations (r06). With the blockage, the band takes at most
 # MEE_BAND_DENSITY percent of its sites, so that global placement spreads that logic wider.
 

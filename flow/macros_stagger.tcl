@@ -2,7 +2,7 @@
 #
 # In the plan's rows (flow/macros.tcl), both rows hold macros from x 17 to 214 um, so that any east-west line there
 # crosses two macros, and over them only M6 runs east-west. A global-routing probe of the placed base (run r11,
-# scripts/grt_probe.tcl) left 26,220 overflowing edges, 96% of them on the east-west layers M2, M4 and M6, while
+# scripts/grt_probe.tcl) left 26,220 overflowing edges, 98% of them on the east-west layers M2, M4 and M6, while
 # M5 and M7 were 46% and 18% used. This plan keeps each row's order and faces but staggers the rows: the south row
 # holds half 0 of the four counter-data ways, the key store and the pending register files, and the north row
 # holds half 1 of the ways against the east edge. Most vertical cuts through the core then cross one macro row.

@@ -29,8 +29,9 @@ only flattened combinational cells, whose names no longer carry their unit::
       x 132-144 y  60- 72:  2709 markers; M2 723 M3 710 M4 554; glue 4081 u_counter_cache 671 u_tree_walker 435
 
 The markers sit on M2 to M4, at the logic of the counter cache and the tree walker between the macro rows, at way 2
-and its channel to way 3 and, on the base, south-east of way 3. The cells there fill 30 to 62% of the free area,
-no more than in bins with no marker (66 to 77%), so the cause is wiring demand, not cell density: the 256-bit data
+and its channel to way 3 and, on the base, south-east of way 3. In the ten bins with most markers, cells fill 26 to 73%
+of the free area on ``mee`` and 45 to 65% on ``mee_short``, against a median of 54% and 56% and up to 85% and 87% in
+the bins with no marker, so cell density alone does not explain them; the cause is wiring demand: the 256-bit data
 ports of eight counter macros (523 pins each) meet the tree walker's five 512-bit buffers (2,560 registers,
 ``u_tree_walker.buffer``) and their muxes there.
 
@@ -51,7 +52,7 @@ overflow. On the base's placement of r06 (``3_place.odb``) it took 4 minutes on 
     M7       1036887   182504   17.60%       115
     Total    7090127  3906654   55.10%     26220     wire length 2,665,420 um
 
-96% of the overflow is on the east-west layers (M2, M4, M6), while the north-south M5 and M7 are 46% and 18%
+98% of the overflow is on the east-west layers (M2, M4, M6), while the north-south M5 and M7 are 46% and 18%
 used. Over the macro rows, which cover x 17 to 214 um in both the south and the north row, only M6 runs east-west.
 
 Trial 1: a partial placement blockage over the band (``band``)
@@ -64,9 +65,9 @@ the rows (x 98.87 to 161.72 um, y 57.12 to 132.48 um), after the power grid.
   leaves the band: the placer's overflow estimate fell from the base's 2,502 and 1,992 at its first two routability
   passes to 1,173 and 956, and to 824 at its last, but it then reported a divergence (``GPL-0324``, wire length up
   37.9%), and detailed placement failed on 847 cells, most of them unnamed logic with 31 of the tree walker's
-  ``mt_data_q`` and 16 of its ``buffer`` registers (``DPL-0036``, 15 minutes of global placement on six threads).
-- At 50% with a density of 0.68: the placer's wire length rose from 1.6e6 to 4.2e7 um by its 2,720th iteration with
-  its overflow still at 0.53, and the run was stopped as not converging.
+  ``mt_data_q`` and 16 of its ``buffer`` registers (``DPL-0036``, after 20 minutes of global placement on six threads).
+- At 50% with a density of 0.68: the placer's wire length rose from 1.6e6 to 4.1e7 um by its 2,780th iteration with
+  its overflow still at 0.55, and the run was stopped as not converging.
 
 The partial blockage makes the placer unstable at this utilization; neither setting gave a legal placement, so no
 probe was routed. Rejected at these settings.

@@ -84,9 +84,9 @@ What is open (also in `signoff/pending`):
 - Routing: four detailed-routing passes left 12,949 violations on `mee` (4 h 32 min on 8 threads) and 62,778 on
   `mee_short` (4 h 1 min on 14 threads, 47 GB); sign-off's routing check counts 12,751 and 51,094 markers, and
   3,040 and 16,690 shorts in the wires. The markers lie on M2 to M4 between the macro rows, at the counter cache and
-  the tree walker (x 96 to 192 um on `mee`, 108 to 144 on `mee_short`), where cells fill no more of the area than
-  elsewhere (`make hotspots`, run r11). A global-routing probe with every layer derated by 0.30 leaves 26,220
-  overflowing edges on the base's placement, 96% of them on the east-west layers, which over the two macro rows is
+  the tree walker (x 96 to 192 um on `mee`, 108 to 144 on `mee_short`), where the cells' density lies within the
+  range of bins without markers (`make hotspots`, run r11). A global-routing probe with every layer derated by 0.30 leaves 26,220
+  overflowing edges on the base's placement, 98% of them on the east-west layers, which over the two macro rows is
   M6 alone. Two floorplan trials were judged at placement and both rejected (`runs/r11_floorplan_trials.rst`): a
   partial placement blockage over the band made global placement diverge, and staggered macro rows doubled the
   probe's overflow. More detailed-routing passes, a narrower datapath between the counter cache and the tree walker,
