@@ -44,7 +44,7 @@ ifeq ($(FLOW_VARIANT),stagger)
 FLOORPLAN_INPUTS += flow/stagger.mk flow/macros_stagger.tcl
 endif
 PLACE_INPUTS := flow/scan_stitch.tcl
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/vt_swap.tcl
 GRT_INPUTS := flow/grt.mk flow/route_pre.tcl
 ROUTE_INPUTS := flow/route.mk
 

@@ -609,3 +609,26 @@ register mean at SS. A macro pin hung on the tree directly would load a tree buf
 other sinks. The clock report (``scripts/report_clocks.tcl``) gives the skew, insertion delay and macro offsets at SS and
 FF, and fails when the register skew of a clock exceeds 10% of the period, the insertion delay at SS exceeds 450 ps, a
 macro clock pin is not 30 to 90 ps ahead of the register mean at SS, or it is not ahead at FF.
+
+Timing repair
+-------------
+
+Timing is judged at SS with 5% derates and 27 ps of setup uncertainty, with the functional SDC and ``scan_en`` held
+low, as in sign-off's functional mode. The flow reads the functional SDC without that case analysis, so that the
+chains get their hold repair, and leaves ``scan_en`` out of setup at the core clock instead. The scan modes shift and
+capture at 100 MHz, and their paths from ``scan_en`` are timed in the shift mode.
+
+Repair at placement and on the built clock tree starts with a threshold swap (``flow/vt_swap.tcl``). Every logic cell
+on a path with less than 30 ps of slack moves from LVT to its SLVT twin, which has the same footprint, in up to four
+rounds and while SLVT stays under 25% of the cells. Flops, clock gates and the clock tree stay LVT. ``repair_timing``
+then sizes and buffers what is left. The swap comes first because the paths are many and short by little: on the
+placement of run r06 it took the total negative slack from -282.6 ns to -1.5 ns with 11% of the cells in SLVT,
+where ``repair_timing`` alone had moved the worst slack from -336.7 ps to only -178 to -218 ps in ten minutes
+(run r13).
+
+Four RTL changes follow from the paths that the swap left (run r13). The R channel of the NoC slave is driven
+from the registers of its first entry, with the second entry as a skid, so that no multiplexer lies between a
+register and ``noc_rdata``. The next ``noc_wready`` is formed for both outcomes of the cycle's W beat and selected by
+the handshake. Each round unit registers its start select in eight copies, one for each pair of S-boxes. The counter
+cache's store-buffer ready, which reaches ``noc_arready`` in the same cycle, selects one of three compares on the clean
+count instead of adding the pending writes.

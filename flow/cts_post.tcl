@@ -176,6 +176,9 @@ close $report
 # Save the tree before repair, for analysis and restarts
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+# Swap the logic of short paths to SLVT, as at placement
+source $::env(MEE_ROOT)/flow/vt_swap.tcl
+
 # Repair setup, then hold at both corners, and legalise. Setup repair is bounded, because the clock gates'
 # enable checks hold the worst slack and every endpoint would otherwise be visited.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(MEE_CTS_TNS_END_PERCENT) \

@@ -16,6 +16,12 @@ export KEEP_VARS = 1
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
+# Placement repair: threshold swap first, up to a quarter of the cells in SLVT against the specification's 35%
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MEE_ROOT)/flow/vt_swap.tcl
+export MEE_VT_SWAP_MARGIN = 30
+export MEE_VT_SWAP_SHARE = 25
+export MEE_VT_SWAP_ROUNDS = 4
+
 # Scan. The shortened outline takes flops and chains from the base's netlist.
 ifneq ($(FLOW_VARIANT),short)
 export POST_FLOORPLAN_TCL = $(MEE_ROOT)/flow/scan_replace.tcl

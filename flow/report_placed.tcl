@@ -12,6 +12,7 @@ foreach macro {fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_sdc constraints/mee_func.sdc
+read_sdc constraints/mee_func_case.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -267,7 +267,6 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
   logic                         last_even;
   logic                         last_odd;
   logic                         fill_odd;
-  logic                         started;
   logic                         fill_even;
   logic                         fill;
 
@@ -465,7 +464,6 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
       last_even <= 1'b0;
       last_odd <= 1'b0;
       fill_odd <= 1'b0;
-      started <= 1'b0;
     end else begin
       if (fill_even) begin
         busy <= 1'b1;
@@ -478,7 +476,6 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
       last_even <= busy && count == 5'(BATCH_CYCLES - 1);
       last_odd <= last_even;
       fill_odd <= fill_even;
-      started <= fill;
     end
   end
 
@@ -581,9 +578,10 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     mee_aes_round u_round (
       .clk          (clk),
+      .rst_n        (rst_n),
       .load_block   (slot_input[u]),
       .load_context (slot_context[u]),
-      .start        (started),
+      .start_next   (fill),
       .last         (last_even || last_odd),
       .round_key_0  (round_key[0]),
       .round_key_1  (round_key[1]),

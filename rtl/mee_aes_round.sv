@@ -1,15 +1,17 @@
 // AES round unit
 module mee_aes_round (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic [127:0] load_block,
   input  logic         load_context,
-  input  logic         start,
+  input  logic         start_next,
   input  logic         last,
   input  logic [127:0] round_key_0,
   input  logic [127:0] round_key_1,
   output logic [127:0] result
 );
 
+  logic [7:0]   start;
   logic [127:0] loaded_block;
   logic         loaded_context;
   logic [127:0] stage_in;
@@ -33,9 +35,21 @@ module mee_aes_round (
     loaded_context <= load_context;
   end
 
-  // stage A: SubBytes and ShiftRows
-  assign stage_in = start ? loaded_block : stage_b_block;
+  // Register the start select once for each pair of S-boxes, and keep the copies from being merged. A single start
+  // register, which synthesis shared between the units, took a fifth of the cycle in buffering.
+  for (genvar copy = 0; copy < 8; copy++) begin : g_start
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start[copy] <= 1'b0;
+      end else begin
+        start[copy] <= start_next;
+      end
+    end
 
+    assign stage_in[127-16*copy -: 16] = start[copy] ? loaded_block[127-16*copy -: 16] : stage_b_block[127-16*copy -: 16];
+  end
+
+  // stage A: SubBytes and ShiftRows
   for (genvar n = 0; n < 16; n++) begin : g_sbox
     mee_aes_sbox u_sbox (
       .in  (stage_in[127-8*n -: 8]),
@@ -51,7 +65,7 @@ module mee_aes_round (
 
   always_ff @(posedge clk) begin
     stage_a_block <= shifted;
-    stage_a_context <= start ? loaded_context : stage_b_context;
+    stage_a_context <= start[0] ? loaded_context : stage_b_context;
   end
 
   // stage B: MixColumns and AddRoundKey

@@ -398,7 +398,7 @@ module mee_counter_cache (
   logic [255:0] store_half;
   logic [1:0]   alloc_entry;
   logic [2:0]   alloc_count;
-  logic [1:0]   store_pending;
+  logic         pending_s1;
 
   assign touch       = lookup_keep && lookup_hit;
   assign store_write = touch && s2_write;
@@ -423,9 +423,12 @@ module mee_counter_cache (
     end
   end
 
-  // Keep room for the writes in cycles 1 and 2 and for the request about to issue.
-  assign store_pending = 2'(s1_valid && lookup_write) + 2'(s2_write);
-  assign store_ready   = alloc_count > 3'(store_pending);
+  // Keep room for the writes in cycles 1 and 2 and for the request about to issue. The pending writes select one
+  // of three compares on the clean count, because this ready reaches the AR port in the same cycle.
+  assign pending_s1  = s1_valid && lookup_write;
+  assign store_ready = pending_s1 && s2_write ? alloc_count > 3'd2
+                     : pending_s1 || s2_write ? alloc_count > 3'd1
+                     : alloc_count > 3'd0;
 
   // update the store buffer
   always_comb begin

@@ -156,6 +156,8 @@ module mee_noc_slave #(
   logic [1:0]   wf_count;
   logic         wf_pop;
   logic [1:0]   wf_count_next;
+  logic         wready_if_beat;
+  logic         wready_if_none;
 
   // writes waiting for dispatch
   logic [5:0]   wq_entry [QUEUE_DEPTH];
@@ -202,8 +204,6 @@ module mee_noc_slave #(
   logic [7:0]   ro_id    [2];
   logic [1:0]   ro_resp  [2];
   logic         ro_last  [2];
-  logic         ro_head;
-  logic         ro_tail;
   logic [1:0]   ro_count;
   logic         ro_push;
   logic [127:0] ro_push_data;
@@ -473,6 +473,11 @@ module mee_noc_slave #(
   assign wq_push       = wq_push_next;
   assign wf_count_next = wf_count + 2'(w_handshake) - 2'(wf_pop);
 
+  // Form the next wready for both outcomes of this cycle's beat and select by the handshake, so that the W valid
+  // from the port passes two gates to the register.
+  assign wready_if_beat = active && wf_count + 2'd1 - 2'(wf_pop) != 2'd2 && ((w_busy && !noc_wlast) || aw_handshake);
+  assign wready_if_none = active && wf_count - 2'(wf_pop) != 2'd2 && (w_busy || aw_handshake);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wf_head    <= 1'b0;
@@ -505,8 +510,7 @@ module mee_noc_slave #(
       wf_count   <= wf_count_next;
       // queue the write a cycle after its last beat, off the grant path
       wq_push_next <= wf_pop && wf_last[wf_head];
-      noc_wready <= active && wf_count_next != 2'd2
-                    && ((w_busy && !(w_handshake && noc_wlast)) || aw_handshake);
+      noc_wready <= w_handshake ? wready_if_beat : wready_if_none;
     end
   end
 
@@ -639,10 +643,9 @@ module mee_noc_slave #(
   assign ro_push_last = r_issue_last;
   assign ro_pop       = noc_rvalid && noc_rready;
 
+  // Entry 0 drives the R channel from its registers, and entry 1 holds a beat that arrives while entry 0 waits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ro_head  <= 1'b0;
-      ro_tail  <= 1'b0;
       ro_count <= '0;
       for (int i = 0; i < 2; i++) begin
         ro_valid[i] <= 1'b0;
@@ -652,27 +655,42 @@ module mee_noc_slave #(
         ro_last[i]  <= 1'b0;
       end
     end else begin
-      if (ro_pop) begin
-        ro_valid[ro_head] <= 1'b0;
-        ro_head           <= !ro_head;
+      if (ro_pop || !ro_valid[0]) begin
+        if (ro_valid[1]) begin
+          ro_valid[0] <= 1'b1;
+          ro_data[0]  <= ro_data[1];
+          ro_id[0]    <= ro_id[1];
+          ro_resp[0]  <= ro_resp[1];
+          ro_last[0]  <= ro_last[1];
+          ro_valid[1] <= ro_push;
+        end else begin
+          ro_valid[0] <= ro_push;
+        end
+      end else if (ro_push) begin
+        ro_valid[1] <= 1'b1;
       end
-      if (ro_push) begin
-        ro_valid[ro_tail] <= 1'b1;
-        ro_data[ro_tail]  <= ro_push_data;
-        ro_id[ro_tail]    <= r_id;
-        ro_resp[ro_tail]  <= r_resp_code;
-        ro_last[ro_tail]  <= ro_push_last;
-        ro_tail           <= !ro_tail;
+
+      // load the pushed beat into the entry that takes it
+      if (ro_push && (ro_pop || !ro_valid[0]) && !ro_valid[1]) begin
+        ro_data[0] <= ro_push_data;
+        ro_id[0]   <= r_id;
+        ro_resp[0] <= r_resp_code;
+        ro_last[0] <= ro_push_last;
+      end else if (ro_push) begin
+        ro_data[1] <= ro_push_data;
+        ro_id[1]   <= r_id;
+        ro_resp[1] <= r_resp_code;
+        ro_last[1] <= ro_push_last;
       end
       ro_count <= ro_count + 2'(ro_push) - 2'(ro_pop);
     end
   end
 
-  assign noc_rvalid = ro_valid[ro_head];
-  assign noc_rdata  = ro_data[ro_head];
-  assign noc_rid    = ro_id[ro_head];
-  assign noc_rresp  = ro_resp[ro_head];
-  assign noc_rlast  = ro_last[ro_head];
+  assign noc_rvalid = ro_valid[0];
+  assign noc_rdata  = ro_data[0];
+  assign noc_rid    = ro_id[0];
+  assign noc_rresp  = ro_resp[0];
+  assign noc_rlast  = ro_last[0];
 
   // answer writes in AW order
   assign b_pick_load  = !b_pick_valid && write_order_count != '0;

@@ -108,7 +108,8 @@ What is open (also in `signoff/pending`):
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
 - Five mutants survive the bench, four of the 30 over all modules and one of the 20 in control (the last run of
-  `signoff run --only mutants`, after mutant 97 got its test in the `latency` run). A trace of every output port in
+  `signoff run --only mutants`, on the RTL of run r13, gave the same five; the control survivor, 107 before, is
+  numbered 108 since the round units gained their start registers). A trace of every output port in
   every cycle of the twelve runs was identical with and without each of them, and reading the RTL found no input
   sequence that would show them, so no test catches them. They stay listed:
 
@@ -118,7 +119,7 @@ What is open (also in `signoff/pending`):
   | 16 | dispatch idle held high in `STATUS.IDLE` | a request in dispatch is always also an unanswered request of the NoC slave, which clears the bit |
   | 19 | one match term of pending entry 24, block 0 on lane 1, dropped | block 0 never completes a keystream on that lane |
   | 28 | reset of `line[0]` in the pending buffer lost | the line address is read only while the entry is live, after it is written |
-  | 107 | tree walker's transfer address taken before the read port settles | every use of the address follows a settled write of it |
+  | 108 | tree walker's transfer address taken before the read port settles | every use of the address follows a settled write of it |
 
 - The design is one flat level, so no flat-timing script across levels is needed.
 
