@@ -622,13 +622,16 @@ Repair at placement and on the built clock tree starts with a threshold swap (``
 on a path with less than 30 ps of slack moves from LVT to its SLVT twin, which has the same footprint, in up to four
 rounds and while SLVT stays under 25% of the cells. Flops, clock gates and the clock tree stay LVT. ``repair_timing``
 then sizes and buffers what is left. The swap comes first because the paths are many and short by little: on the
-placement of run r06 it took the total negative slack from -282.6 ns to -1.5 ns with 11% of the cells in SLVT,
-where ``repair_timing`` alone had moved the worst slack from -336.7 ps to only -178 to -218 ps in ten minutes
-(run r13).
+placement of run r13 it took the worst slack from -305.3 ps to -178.5 ps and the total negative slack from
+-476.6 ns to -40.7 ns, with 10.9% of the cells in SLVT, where ``repair_timing`` alone had moved the worst slack
+of r06's placement from -336.7 ps to no better than -178 ps before it stalled.
 
-Four RTL changes follow from the paths that the swap left (run r13). The R channel of the NoC slave is driven
-from the registers of its first entry, with the second entry as a skid, so that no multiplexer lies between a
+The RTL changes of runs r13 and r16 follow from the paths that the swap left. The R channel of the NoC slave is
+driven from the registers of its first entry, with the second entry as a skid, so that no multiplexer lies between a
 register and ``noc_rdata``. The next ``noc_wready`` is formed for both outcomes of the cycle's W beat and selected by
-the handshake. Each round unit registers its start select in eight copies, one for each pair of S-boxes. The counter
-cache's store-buffer ready, which reaches ``noc_arready`` in the same cycle, selects one of three compares on the clean
-count instead of adding the pending writes.
+the handshake. Each round unit registers its start select in eight kept copies, one for each pair of S-boxes. The
+counter cache's store-buffer ready, which reaches ``noc_arready`` in the same cycle, selects one of three kept
+compares on the clean count, and tracks cycle 1 with its own copy of the stage's valid register. The NoC slave takes
+the read queue's release from the die-to-die master a cycle late, so that ``d2d_arready`` does not cross the die to
+the read credit in one cycle. The credit then returns a cycle late, which delays an AR only while the eight-entry
+queue is full.

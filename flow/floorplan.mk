@@ -16,6 +16,10 @@ export KEEP_VARS = 1
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 
+# Let detailed placement search 60 um. Global placement can leave a register of the control block over a north
+# macro, 47 um tall, beyond the default window of 27 um (DPL-0036 in run r13).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+
 # Placement repair: threshold swap first, up to a quarter of the cells in SLVT against the specification's 35%
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MEE_ROOT)/flow/vt_swap.tcl
 export MEE_VT_SWAP_MARGIN = 30

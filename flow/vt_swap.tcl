@@ -57,6 +57,9 @@ for {set round 1} {$round <= $vt_rounds} {incr round} {
       incr vt_slvt
     }
   }
+
+  # Estimate again, because a swapped cell's nets lose their parasitics and would read fast
+  estimate_parasitics -placement
   puts [format "vt_swap: round %d, %d paths short of the margin, %d cells swapped, %d SLVT (%.1f%%), worst slack %.1f ps" \
     $round [llength $paths] $swapped $vt_slvt [expr {100.0 * $vt_slvt / $vt_total}] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -398,7 +398,11 @@ module mee_counter_cache (
   logic [255:0] store_half;
   logic [1:0]   alloc_entry;
   logic [2:0]   alloc_count;
+  logic         ready_s1_valid;
   logic         pending_s1;
+  (* keep *) logic clean_over_0;
+  (* keep *) logic clean_over_1;
+  (* keep *) logic clean_over_2;
 
   assign touch       = lookup_keep && lookup_hit;
   assign store_write = touch && s2_write;
@@ -423,12 +427,22 @@ module mee_counter_cache (
     end
   end
 
-  // Keep room for the writes in cycles 1 and 2 and for the request about to issue. The pending writes select one
-  // of three compares on the clean count, because this ready reaches the AR port in the same cycle.
-  assign pending_s1  = s1_valid && lookup_write;
-  assign store_ready = pending_s1 && s2_write ? alloc_count > 3'd2
-                     : pending_s1 || s2_write ? alloc_count > 3'd1
-                     : alloc_count > 3'd0;
+  // Keep room for the writes in cycles 1 and 2 and for the request about to issue. This ready reaches the AR port
+  // in the same cycle, so the pending writes select one of three kept compares on the clean count, which synthesis
+  // would otherwise fold into an adder behind them, and cycle 1 is tracked by a kept copy of s1_valid.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_s1_valid <= 1'b0;
+    end else begin
+      ready_s1_valid <= lookup_valid;
+    end
+  end
+
+  assign clean_over_0 = alloc_count > 3'd0;
+  assign clean_over_1 = alloc_count > 3'd1;
+  assign clean_over_2 = alloc_count > 3'd2;
+  assign pending_s1   = ready_s1_valid && lookup_write;
+  assign store_ready  = pending_s1 && s2_write ? clean_over_2 : pending_s1 || s2_write ? clean_over_1 : clean_over_0;
 
   // update the store buffer
   always_comb begin

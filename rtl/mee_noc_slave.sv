@@ -117,6 +117,7 @@ module mee_noc_slave #(
   logic [6:0]   write_order_count;
 
   logic [READ_BITS-1:0]  read_credit;
+  logic                  read_release;
   logic [WRITE_BITS-1:0] write_credit;
 
   // address channels
@@ -364,6 +365,7 @@ module mee_noc_slave #(
       write_order_tail  <= '0;
       write_order_count <= '0;
       read_credit       <= '0;
+      read_release      <= 1'b0;
       write_credit      <= '0;
       entry_write       <= '0;
       entry_bad         <= '0;
@@ -396,7 +398,10 @@ module mee_noc_slave #(
       end
       write_order_count <= write_order_count + 7'(aw_seen) - 7'(b_pick_load);
 
-      read_credit  <= read_credit + READ_BITS'(ar_handshake) - READ_BITS'(rq_release);
+      // Return the read queue's credit a cycle late, because its release comes from d2d_arready at the far edge.
+      // The NoC slave then counts the queue a cycle fuller than it is, which never lets it overflow.
+      read_release <= rq_release;
+      read_credit  <= read_credit + READ_BITS'(ar_handshake) - READ_BITS'(read_release);
       write_credit <= write_credit + WRITE_BITS'(aw_handshake) - WRITE_BITS'(wq_release);
     end
   end

@@ -163,6 +163,17 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - +1.9% for 11,664 hold buffers
      - 202,550 plus 11,691
+   * - r13
+     - after the second timing fixes (``3a05c8c``)
+     - placement with the threshold swap and repair (``place-timing``), twice: r13a without and r13b with the
+       parasitics estimated again after each swap round
+     - -48.1 (r13a), -47.0 (r13b), with ``scan_en`` held low
+     - -9,738 (r13a), -12,858 (r13b)
+     - 10.1
+     - \-
+     - \-
+     - 23,859 at the start of placement
+     - 177,904 at synthesis
 
 Records
 -------
@@ -182,3 +193,5 @@ Records
   and two floorplan trials judged at placement
 - ``r12_eco_route.rst``: the base's timing ECO from the start, and its detailed routing stopped by a pin without
   access
+- ``r13_placement.rst``: the threshold swap ahead of placement repair, trials of ``repair_timing`` alone, and the
+  second round of RTL timing fixes
