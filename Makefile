@@ -117,8 +117,8 @@ check-placed: place
 	  MEE_CHECK_DB=$(RESULTS)/3_place.odb MEE_FLOW_HOME=$(FLOW_HOME) MEE_MODE=$$mode $(OPENROAD) flow/check_placed.tcl || exit 1; \
 	done
 
-report-placed: place
-	MEE_CHECK_DB=$(RESULTS)/3_place.odb MEE_FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/report_placed.tcl
+report-placed: place-timing
+	MEE_CHECK_DB=$(RESULTS)/3_6_place_repair_timing.odb MEE_FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/report_placed.tcl
 
 LAYER_SETTINGS := $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
   $(name)=$(shell sed -n 's/^export $(name) = //p' flow/floorplan.mk))

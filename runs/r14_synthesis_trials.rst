@@ -1,5 +1,5 @@
-Flop mapping and synthesis trials (r14)
-=======================================
+Flop mapping, synthesis and outline trials (r14, r15)
+=====================================================
 
 The size check counts 158,650 logic cells in the synthesized netlist (buffers, ties and macros left out), against
 1.5 times the planned 100,000. In the netlist of r06, 18,213 of the cells were inverters and 14,441 of those were
@@ -120,7 +120,60 @@ The floorplan rule failed r14, because the smaller netlist starts at 51.33%::
 
     check: FAIL utilization: 51.33% (23440.1 um2 of cells in 45663.6 um2 free), not 52.5% within 1 point
 
-so r15 derives the outline again (see the specification's floorplan section).
+so r15 derived the outline again for it.
+
+The outline for the smaller netlist (r15)
+-----------------------------------------
+
+r15 took the inverted mapping, the RTL of r16 (the three compares kept, the ready's own stage-1 valid), and a core
+narrowed by 6.48 um to 345.6 x 177.12 um (die 349.92 x 181.44 um), which keeps the macro rows and the band between
+them. Synthesis gave 168,506 cells, 151,801 of them logic cells. The floorplan rule passed at 52.73% (23,471.9
+um\ :sup:`2` of cells in 44,515.9 um\ :sup:`2` free), with the west and east pins where they were. Placement and
+repair on eight threads took 90 minutes, and the result was far worse than r13b or r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r15
+   * - worst slack after the swap (ps)
+     - -243.9, 1,586 endpoints
+   * - SLVT after the swap
+     - 10.4%
+   * - worst slack after repair (ps)
+     - -157.2
+   * - total negative slack (ns)
+     - -80.4
+   * - failing endpoints
+     - 1,582
+
+Every family below -45 ps starts at an input port: ``noc_arvalid`` into ``key_valid`` (-158.4 ps, 64 endpoints), into
+the counter macros' addresses (-107 to -151 ps) and the key store, and ``ctl_clk_en`` into the control transfers
+(-92 to -148 ps). On the worst path the port net alone is 16.2 fF (50 ps from the BUFx2 that the SDC drives it with),
+and the logic behind the input buffer spans the die in 450 ps of SLVT cells and wire. The AR port reaches the
+key cache, the counter macros and the key store in its own cycle, as the latency of 26 cycles needs, so these paths
+depend on where placement puts that logic. The same mapping without the narrower core (r14) had met them.
+
+The placed rule script also failed r15 on its chains::
+
+    check: FAIL chains: 14385 of 25071 scan flops are on the chains
+    check: FAIL chains: chain lengths run from 1 to 1567
+
+with chains that "fork" after a few hundred to 1,564 flops, while the same check passes in CI on the mapping with
+the inverter at QN. The cause was not analysed. With the inverted mapping, a flop's QN can drive another scan flop's D directly
+(where the logic between them inverts), and either the stitching or the rule script may take that net for a link.
+
+The mapping and the narrower outline were taken out again: the timing is worse, the chains fail, and the size check
+still fails at 151,801 logic cells. r16 runs the RTL of r15 with the mapping and outline of r13. The mapping file
+and synthesis script of these trials are not in the repository; the techmap was::
+
+    module \$_DFF_P_ (input D, input C, output Q);
+      wire data_n;
+      \$_NOT_ invert (.A(D), .Y(data_n));
+      DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.D(data_n), .CLK(C), .QN(Q));
+    endmodule
+
+run after ``techmap -map $::env(LATCH_MAP_FILE)`` with ``dfflegalize -cell {$_DFF_P_} x`` ahead of it.
 
 A trial of global placement with ``-timing_driven_net_weight_max 5`` (``GLOBAL_PLACEMENT_ARGS``) on r14's floorplan
 gave the same placement as the default, to the last digit of the swap's figures, and was stopped.
