@@ -174,6 +174,26 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - 23,859 at the start of placement
      - 177,904 at synthesis
+   * - r14
+     - r13 with the read credit returned late, flops mapped with the data inverted at D
+     - synthesis trials, then placement with the swap and repair in a work folder of its own
+     - -67.4
+     - -1,989
+     - 17.4
+     - \-
+     - \-
+     - 23,440 at the start of placement (51.33%, below the floorplan rule)
+     - 167,530 at synthesis (150,677 logic cells)
+   * - r15
+     - r14 with the store ready's compares kept and its own stage-1 valid; core narrowed to 345.6 um
+     - placement with the swap and repair; the placed rule script failed on the chains
+     - -158.4
+     - -80,403 at the end of repair
+     - \-
+     - \-
+     - \-
+     - 23,472 at the start of placement (52.73%)
+     - 168,506 at synthesis (151,801 logic cells)
 
 Records
 -------
@@ -195,3 +215,5 @@ Records
   access
 - ``r13_placement.rst``: the threshold swap ahead of placement repair, trials of ``repair_timing`` alone, and the
   second round of RTL timing fixes
+- ``r14_synthesis_trials.rst``: flops mapped with the data inverted at D, ABC scripts, and the narrower outline
+  that the smaller netlist needed (r15), all taken out again

@@ -140,9 +140,9 @@ repair on eight threads took 90 minutes, and the result was far worse than r13b 
      - -243.9, 1,586 endpoints
    * - SLVT after the swap
      - 10.4%
-   * - worst slack after repair (ps)
-     - -157.2
-   * - total negative slack (ns)
+   * - worst slack after repair and legalisation (ps)
+     - -158.4
+   * - total negative slack at the end of repair (ns)
      - -80.4
    * - failing endpoints
      - 1,582

@@ -45,7 +45,7 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases | r09 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff mutants, after `20324e8` |
+| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 (83.3%, missed, in `signoff/pending`), 19 of 20 | signoff mutants, local CI on the RTL of r16 |
 | equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on the routed databases of `mee` and `mee_short`, and frozen on `mee_short` | r10 sign-off |
 | power on the workload at 909 ps | reported | `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r10 sign-off |
 | IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; `mee_short`: VDD 16.4%, VSS 11.7%; estimates, since the macros' power is the specified figure | r10 sign-off |
@@ -107,14 +107,17 @@ What is open (also in `signoff/pending`):
   bound (-45 ps) is not met either (-144 ps in r05).
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
-- Five mutants survive the bench, four of the 30 over all modules and one of the 20 in control (the last run of
-  `signoff run --only mutants`, on the RTL of run r13, gave the same five; the control survivor, 107 before, is
-  numbered 108 since the round units gained their start registers). A trace of every output port in
-  every cycle of the twelve runs was identical with and without each of them, and reading the RTL found no input
-  sequence that would show them, so no test catches them. They stay listed:
+- Six mutants survive the bench, five of the 30 over all modules (83.3%, below the bar of 85%, listed in
+  `signoff/pending`) and one of the 20 in control, in the last run of `signoff run --only mutants` (local CI on the
+  RTL of run r16). The RTL changes of r16 drew mutant 0, which reading the RTL shows to change no port: every root
+  write arms the walker's shadow with the value that the register block then holds, and the core reset clears both.
+  For the other five, a trace of every output port in every cycle of the twelve runs was identical with and without
+  each of them (on the RTL before r13, where the control survivor was numbered 107), and reading the RTL found no
+  input sequence that would show them. No test catches them, and they stay listed:
 
   | mutant | change | why no output changes |
   | --- | --- | --- |
+  | 0 | tree walker's shadow root never retired | the shadow holds the root that the register block shows once the write lands |
   | 15 | enable of counter-data macro 3 held high | extra reads in idle cycles, whose data no register takes |
   | 16 | dispatch idle held high in `STATUS.IDLE` | a request in dispatch is always also an unanswered request of the NoC slave, which clears the bit |
   | 19 | one match term of pending entry 24, block 0 on lane 1, dropped | block 0 never completes a keystream on that lane |
