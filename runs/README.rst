@@ -194,6 +194,16 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - 23,472 at the start of placement (52.73%)
      - 168,506 at synthesis (151,801 logic cells)
+   * - r16
+     - r15's RTL with r13's flop mapping and outline (``c9f3495``)
+     - placement with the swap and repair (``place-timing``); floorplan and placed rules pass
+     - -77.9, with ``scan_en`` held low
+     - -50,934
+     - 12.1
+     - \-
+     - \-
+     - 23,855 at the start of placement (52.24%)
+     - 177,782 at synthesis (157,998 logic cells)
 
 Records
 -------
@@ -213,7 +223,7 @@ Records
   and two floorplan trials judged at placement
 - ``r12_eco_route.rst``: the base's timing ECO from the start, and its detailed routing stopped by a pin without
   access
-- ``r13_placement.rst``: the threshold swap ahead of placement repair, trials of ``repair_timing`` alone, and the
-  second round of RTL timing fixes
+- ``r13_placement.rst``: the threshold swap ahead of placement repair, trials of ``repair_timing`` alone, the
+  second round of RTL timing fixes, and their placement again (r16)
 - ``r14_synthesis_trials.rst``: flops mapped with the data inverted at D, ABC scripts, and the narrower outline
   that the smaller netlist needed (r15), all taken out again

@@ -117,3 +117,56 @@ The worst paths of r13b::
 Both worst paths end in long wires: the maintenance result crosses from the counter cache's tag compare to the tree
 walker with 123 ps in its last net, and ``d2d_arready`` reaches the NoC slave's read credit across the die. The
 second is taken off the port path in run r14. The bound of -45 ps is missed by 2 ps in r13b.
+
+The RTL of r15 on the outline of r13 (r16)
+------------------------------------------
+
+r16 placed the RTL of ``c9f3495``: that of r13 with the read queue's release taken a cycle late, the store ready's
+three compares kept as cut points, and its own stage-1 valid register (run r14). Synthesis gave 177,782 cells,
+157,998 of them logic cells (25,071 flops), and the floorplan rule passed at 52.24%; the placed rule passed too,
+with 16 chains of 1,566 to 1,567 flops. Synthesis, placement and repair took about an hour on six threads, beside
+the local CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13b
+     - r16
+   * - worst slack after the swap (ps)
+     - -178.5, 1,263 endpoints
+     - -190.1, 2,395 endpoints
+   * - SLVT after the swap
+     - 10.9%
+     - 11.4%
+   * - worst slack after repair and legalisation (ps)
+     - -47.0
+     - -77.9
+   * - total negative slack (ns)
+     - -12.9
+     - -50.9
+   * - hold after repair (ps)
+     - 10.1
+     - 12.1
+
+::
+
+    unit                         failing   worst ps  worst path
+    mee (top or port)                649      -77.9  noc_rready -> noc_rdata[73]$_SDFF_PN0_/D
+    u_tree_walker                    529      -64.9  u_counter_cache.u_ctr_tag_3.u_macro/rd_out[24] -> u_tree_walker.mt_data_q[492]$_DFF_P_/D
+    u_noc_slave                      220      -64.1  noc_rready -> u_noc_slave.ro_data[0][250]$_SDFF_PN0_/D
+    u_dispatch                         3      -60.8  lookup_line[12]$_DFF_P_/QN -> u_dispatch.replay_state[2]$_DFF_P_/D
+    u_aes_core                         8      -52.6  noc_arvalid -> u_aes_core.u_key_store.u_macro/addr_in[3]
+    u_counter_cache                   97      -51.6  lookup_line[2]$_DFF_P_/QN -> u_counter_cache.way_minor_step[26]$_SDFF_PP1_/D
+    u_pending_buffer                 414      -24.9  commit_entry[1]$_DFF_P_/QN -> u_pending_buffer.wf_mac[5][15]$_SDFF_PN0_/D
+
+The paths that r16 fixed (``d2d_arready`` to the read credit, the stage-1 valid to ``noc_arready``) are gone, but
+others that r13b had met now fail: ``noc_rready`` reaches the enables of the 128-bit R register across the pin
+column with 190 ps of wire, and the maintenance result reaches the walker with more wire than before. The netlists of
+r13, r14, r15 and r16 differ in a few dozen registers, yet their worst slack after repair spreads from -47.0 to
+-158.4 ps, and each time on paths that cross from the west pins or the counter cache to logic that placement put
+far away. More RTL fixes one path at a time will not hold the bound while placement moves that much. What is left
+to try is to hold the port logic at the west edge (a region for the NoC slave's channel registers and the AR
+decode, or input and output buffers fixed at their pins), and to judge each change over more than one placement.
+
+The bound of -45 ps is not met; the best placement is r13b at -47.0 ps, on the RTL of ``3a05c8c``.
