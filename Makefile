@@ -36,7 +36,7 @@ else
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/config.mk
 endif
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/outline.mk flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl \
-  flow/pdn_check.tcl constraints/mee_func.sdc
+  flow/pdn_check.tcl constraints/mee_func.sdc constraints/mee_flow.sdc
 ifeq ($(FLOW_VARIANT),band)
 FLOORPLAN_INPUTS += flow/band.mk flow/band_density.tcl
 endif

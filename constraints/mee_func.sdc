@@ -61,8 +61,3 @@ set_input_delay {*}$core_edge -max 410 $south_inputs
 set_input_delay {*}$core_edge -min 0 $south_inputs
 set_output_delay {*}$core_edge -max 410 $south_outputs
 set_output_delay {*}$core_edge -min 0 $south_outputs
-
-# Leave scan_en out of setup at the core clock. It changes only in the scan modes, which shift and capture at
-# 100 MHz and are timed in the shift mode, and the functional mode holds it low. Its hold paths stay, because the
-# flow reads this file without that case analysis.
-set_false_path -setup -from [get_ports scan_en]

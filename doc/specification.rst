@@ -614,8 +614,9 @@ Timing repair
 -------------
 
 Timing is judged at SS with 5% derates and 27 ps of setup uncertainty, with the functional SDC and ``scan_en`` held
-low, as in sign-off's functional mode. The flow reads the functional SDC without that case analysis, so that the
-chains get their hold repair, and leaves ``scan_en`` out of setup at the core clock instead. The scan modes shift and
+low, as in sign-off's functional mode. The flow reads the functional SDC through ``constraints/mee_flow.sdc``,
+without that case analysis, so that the chains get their hold repair, and leaves ``scan_en`` out of setup at the
+core clock instead. The scan modes shift and
 capture at 100 MHz, and their paths from ``scan_en`` are timed in the shift mode.
 
 Repair at placement and on the built clock tree starts with a threshold swap (``flow/vt_swap.tcl``). Every logic cell

@@ -7,7 +7,7 @@ export PLATFORM = asap7
 export MEE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
 export MEE_RTL_DIR ?= $(MEE_ROOT)/rtl
 export VERILOG_FILES = $(sort $(wildcard $(MEE_RTL_DIR)/*.sv))
-export SDC_FILE = $(MEE_ROOT)/constraints/mee_func.sdc
+export SDC_FILE = $(MEE_ROOT)/constraints/mee_flow.sdc
 export MEE_SDC = $(SDC_FILE)
 
 # Macros

@@ -141,8 +141,9 @@ What is open (also in `signoff/pending`):
 
 The installed `signoff` command is the project's sign-off, and only SIGNOFF PASS is signed off. `signoff/mee.toml` and
 `signoff/mee_short.toml` configure the two levels; each includes its locked limits file. The functional mode reads
-`constraints/mee_func.sdc` and `constraints/mee_func_case.sdc`, which holds `scan_en` low; the flow reads the first
-alone, so that scan paths get their hold repair. `signoff/pending` lists every open item with its figure.
+`constraints/mee_func.sdc` and `constraints/mee_func_case.sdc`, which holds `scan_en` low. The flow reads
+`constraints/mee_flow.sdc`: the functional SDC without the case analysis, so that scan paths get their hold repair,
+and with `scan_en` left out of setup at the core clock. `signoff/pending` lists every open item with its figure.
 
 ## Building and testing
 
