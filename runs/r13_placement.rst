@@ -56,8 +56,11 @@ Changes
   its start select in eight kept copies (one register had been shared by all three units, some 390 loads); the
   counter cache's store ready selects one of three compares on the clean count. The bench, coverage and mutants
   pass as before: 26 keystream cycles, 17.16 cycles a line, the same five surviving mutants.
-- Constraints: ``scan_en`` is left out of setup at the core clock in the functional SDC (the scan modes run at
-  100 MHz and the functional mode holds it low).
+- Constraints: ``scan_en`` is left out of setup at the core clock (the scan modes run at 100 MHz and the functional
+  mode holds it low). The exception first stood in the functional SDC, where sign-off's exceptions check of
+  ``signoff run --early`` failed it in local CI, because that mode holds ``scan_en`` low and the exception matched no
+  path. It now stands in the flow's own ``constraints/mee_flow.sdc``, which reads the functional SDC, so the flow
+  sees the same constraints as in these runs.
 - Flow: ``flow/vt_swap.tcl`` runs ahead of ``repair_timing`` at placement (``PRE_REPAIR_TIMING_POST_PLACE_TCL``)
   and on the built tree (``flow/cts_post.tcl``), with a margin of 30 ps, at most four rounds and at most 25% of the
   cells in SLVT. Detailed placement searches 60 um, because the first run stopped with ``DPL-0036`` on one register
