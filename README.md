@@ -45,8 +45,8 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 | SLVT share | at most 35% | 1.63% of 202,550 cells on the routed `mee`, 1.19% of 198,989 on the routed `mee_short` | r08, r09 |
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases | r09 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
-| line and branch coverage | at least 90% | 98.5% of lines, 97.2% of branches | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 25 of 30 in three of five local CI runs (missed, a 'tool:' row in `signoff/pending`), 26 of 30 when mutant 0 was proved equivalent; 19 of 20 | signoff mutants, local CI on `c9f3495` to `ca595ed` |
+| line and branch coverage | at least 90% | 98.0% of lines, 96.9% of branches on the RTL of r20 | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 19 of 20 (95%), mutant 0 proved equivalent by the check, on the RTL of r20 with signoff 1.6d; the same on `f25da13`'s RTL in two runs | signoff mutants (`signoff run --only coverage,mutants`) |
 | equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on the routed databases of `mee` and `mee_short`, and frozen on `mee_short` | r10 sign-off |
 | power on the workload at 909 ps | reported | `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r10 sign-off |
 | IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; `mee_short`: VDD 16.4%, VSS 11.7%; estimates, since the macros' power is the specified figure | r10 sign-off |
@@ -118,19 +118,20 @@ What is open (also in `signoff/pending`):
   step; none of this has been routed.
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
-- Six mutants survive the bench, five of the 30 over all modules (83.3%, below the bar of 85%, in `signoff/pending`
-  with a reason that starts with 'tool:') and one of the 20 in control. The RTL changes of r16 drew mutant 0, the
-  walker's shadow root never retired. The mutants check proved it equivalent in two of five local CI runs on that RTL
-  (score 26 of 30) and left it undecided in the other three, because its proof stops after a fixed 20 s that
-  `patience` does not stretch. Reading the RTL agrees that it changes no port: every root write arms the shadow with
-  the value that the register block then holds, and the core reset clears both. When the proof does finish, as in
-  a fifth run on `ca595ed`, sign-off passes the check and notes that nothing fails under the tool row. For the other five, a trace of every output port in every cycle of the twelve runs
+- Five mutants survive the bench, four of the 30 over all modules (26 of 30, 86.7%) and one of the 20 in control. The
+  RTL changes of r16 drew mutant 0, the walker's shadow root never retired. The signoff release of the earlier
+  sessions stopped its equivalence proof after a fixed 20 s and left it a survivor in three of five local CI runs, which stood as a
+  'tool:' row in `signoff/pending`. signoff 1.6d gives the proof about a minute: in two runs of the mutants check on
+  the RTL of `f25da13`, and a third on the RTL of r20, it proved mutant 0 equivalent each time, and the row was
+  removed. Reading the RTL agrees that
+  it changes no port: every root write arms the shadow with the value that the register block then holds, and the
+  core reset clears both. For the five survivors, a trace of every output port in every cycle of the twelve runs
   was identical with and without each of them (on the RTL before r13, where the control survivor was numbered 107),
-  and reading the RTL found no input sequence that would show them. No test catches them, and they stay listed:
+  and reading the RTL found no input sequence that would show them. No test catches them, and they stay listed (mutant 0 with them, for its reading):
 
   | mutant | change | why no output changes |
   | --- | --- | --- |
-  | 0 | tree walker's shadow root never retired | the shadow holds the root that the register block shows once the write lands |
+  | 0 (proved equivalent by signoff 1.6d) | tree walker's shadow root never retired | the shadow holds the root that the register block shows once the write lands |
   | 15 | enable of counter-data macro 3 held high | extra reads in idle cycles, whose data no register takes |
   | 16 | dispatch idle held high in `STATUS.IDLE` | a request in dispatch is always also an unanswered request of the NoC slave, which clears the bit |
   | 19 | one match term of pending entry 24, block 0 on lane 1, dropped | block 0 never completes a keystream on that lane |
