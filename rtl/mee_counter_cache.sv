@@ -560,7 +560,24 @@ module mee_counter_cache (
   assign mt_valid_out = way_valid[mt_set_q][mt_result_way];
   assign mt_dirty_out = way_dirty[mt_set_q][mt_result_way];
   assign mt_tag_out   = macro_rtag[mt_result_way];
-  assign mt_data_out  = {macro_rdata[{mt_result_way, 1'b1}], macro_rdata[{mt_result_way, 1'b0}]};
+
+  // Select the result's data with a one-hot AND-OR straight from the tag compares, so that they steer the 512-bit
+  // select without being encoded first (run r17). A LOOKUP hits at most one way, because the walker writes a tag only
+  // after its LOOKUP of that tag missed, and the data of a miss is not used.
+  logic [3:0] mt_data_select;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      mt_data_select[w] = (mt_op_q == OP_LOOKUP) ? mt_hit_way[w] : mt_way_q == 2'(w);
+    end
+  end
+
+  always_comb begin
+    mt_data_out = '0;
+    for (int w = 0; w < 4; w++) begin
+      mt_data_out = mt_data_out | ({512{mt_data_select[w]}} & {macro_rdata[2 * w + 1], macro_rdata[2 * w]});
+    end
+  end
 
   // Apply a hit to the dirty and replacement flops one cycle later, off the way select path. Only maintenance
   // operations read them, and those wait for an empty pipeline.

@@ -475,6 +475,7 @@ module mee_tree_walker #(
   logic         parent_read;
   logic         parent_is_root;
   logic [63:0]  ctx_root_q;
+  logic [3:1]   root_carry;
   logic         port_reader;
   logic [1:0]   port_settle;
   logic         port_settled;
@@ -505,6 +506,9 @@ module mee_tree_walker #(
     port_major     <= major_of(port_block);
     parent_is_root <= parent_level == ctx_depth;
     ctx_root_q     <= ctx_root;
+    root_carry[1]  <= &ctx_root[15:0];
+    root_carry[2]  <= &ctx_root[31:0];
+    root_carry[3]  <= &ctx_root[47:0];
   end
 
   always_comb begin
@@ -1434,9 +1438,11 @@ module mee_tree_walker #(
   end
 
   // Write the root from root_next, which trails ctx_root by two cycles. Both writers are entered with ctx_root
-  // already stable for that long.
+  // already stable for that long. The increment is split over the two cycles: the first finds the carry into each
+  // 16-bit part and the second adds it, because one 64-bit carry chain filled the cycle (runs r17 and r18).
   always_ff @(posedge clk) begin
-    root_next <= ctx_root_q + 64'd1;
+    root_next <= {ctx_root_q[63:48] + 16'(root_carry[3]), ctx_root_q[47:32] + 16'(root_carry[2]),
+                  ctx_root_q[31:16] + 16'(root_carry[1]), ctx_root_q[15:0] + 16'd1};
     if (root_write) begin
       root_wr_region <= ctx_region;
       root_wr_value  <= root_next;
