@@ -43,7 +43,7 @@ endif
 ifeq ($(FLOW_VARIANT),stagger)
 FLOORPLAN_INPUTS += flow/stagger.mk flow/macros_stagger.tcl
 endif
-PLACE_INPUTS := flow/scan_stitch.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/port_bounds.tcl flow/port_bounds_release.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/vt_swap.tcl
 GRT_INPUTS := flow/grt.mk flow/route_pre.tcl
 ROUTE_INPUTS := flow/route.mk

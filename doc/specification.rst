@@ -636,3 +636,21 @@ compares on the clean count, and tracks cycle 1 with its own copy of the stage's
 the read queue's release from the die-to-die master a cycle late, so that ``d2d_arready`` does not cross the die to
 the read credit in one cycle. The credit then returns a cycle late, which delays an AR only while the eight-entry
 queue is full.
+
+Placement bounds
+----------------
+
+Global placement weighs wire length, and it placed logic that serves the west ports far from their pins wherever the
+other end of that logic pulled harder (run r16): the R channel's registers beside the pending buffer at the east edge,
+and the dispatch's issue logic, which the AR valid steers in the cycle of its handshake, near the AES core. Two fence
+regions beside the west pins hold that logic during global placement (``flow/port_bounds.tcl``): the R channel's
+registers with the logic that feeds only them, and the logic within eight levels of the AR inputs. Each is sized for
+50% density and keeps clear of the macros. They are removed before the resizer, so that repair and the later stages
+move those cells freely and the design is written without regions. Global placement also weighs nets by their slack
+at six points rather than two, because the critical paths at the end are not those of the first weighting.
+
+Two RTL changes of the same round (runs r18 to r20) shorten logic that the placement stretched. The tree walker's
+root increment, which trails the root by two cycles, finds the carry into each 16-bit part in the first cycle and
+adds it in the second. The counter cache selects the maintenance result's data with a one-hot AND-OR straight from
+the tag compares; that relies on a LOOKUP hitting at most one way, which holds because the walker writes a tag only
+after its LOOKUP of that tag missed.
