@@ -204,6 +204,76 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - 23,855 at the start of placement (52.24%)
      - 177,782 at synthesis (157,998 logic cells)
+   * - r17a
+     - as r16
+     - placement with an R-channel region (two levels of logic) and ``place-timing``
+     - -136.5, with ``scan_en`` held low
+     - -128,091 (repair's log)
+     - positive (repair's log)
+     - \-
+     - \-
+     - as r16
+     - as r16
+   * - r17b
+     - as r16
+     - as r17a, nets weighed at six points
+     - -210.2
+     - -57,917 (repair's log)
+     - positive (repair's log)
+     - \-
+     - \-
+     - as r16
+     - as r16
+   * - r17c
+     - as r16
+     - R-channel region with eight levels of logic
+     - -178.3
+     - -25,765 (repair's log)
+     - positive (repair's log)
+     - \-
+     - \-
+     - as r16
+     - as r16
+   * - r17d
+     - as r16
+     - as r17c, nets weighed at six points
+     - -184.5
+     - -28,610 (repair's log)
+     - positive (repair's log)
+     - \-
+     - \-
+     - as r16
+     - as r16
+   * - r18
+     - root increment split in two halves
+     - R and AR regions, six weightings, from synthesis
+     - -48.5 (-29.6 after a second repair run alone)
+     - -723 (repair's log)
+     - positive (repair's log)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r19
+     - as r18, one-hot maintenance select
+     - as r18
+     - -52.6 (-50.0 after a second repair run alone)
+     - -2,199 (repair's log)
+     - positive (repair's log)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r20
+     - root increment in 16-bit parts, one-hot maintenance select
+     - as r18, with the second repair in the flow (``flow/repair_again.tcl``); floorplan and placed rules pass
+     - -29.5
+     - -1,410
+     - 10.9
+     - \-
+     - \-
+     - 23,830 at the start of placement (52.19%)
+     - 176,807 at synthesis (157,359 logic cells)
 
 Records
 -------
@@ -227,3 +297,5 @@ Records
   second round of RTL timing fixes, and their placement again (r16)
 - ``r14_synthesis_trials.rst``: flops mapped with the data inverted at D, ABC scripts, and the narrower outline
   that the smaller netlist needed (r15), all taken out again
+- ``r17_port_bounds.rst``: fence regions beside the west pins for global placement, nets weighed at six points, a
+  second repair after legalisation, and the third round of RTL fixes, which met the placed bound (r17a to r20)

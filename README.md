@@ -13,8 +13,9 @@ macros, and has a second outline, `mee_short`, for the change order that cedes a
 counter SRAMs in the south and north rows on the west side under the routing, the pending register files in the east
 columns, and the NoC and adapter pins on the west and east edges. The routing still holds 12,949 violations of the
 router's rules. The picture is made by `make picture PICTURE_STAGE=6_final` (`scripts/layout_picture.py`); the layout
-after the clock tree, where the macros show more plainly, is `doc/images/mee_base_4_cts.png` (run r06), and the
-routed `mee_short` is `doc/images/mee_short_6_final.png` (run r09).*
+after the clock tree, where the macros show more plainly, is `doc/images/mee_base_4_cts.png` (run r06), the routed
+`mee_short` is `doc/images/mee_short_6_final.png` (run r09), and the placement of the current RTL after its repair is
+`doc/images/mee_base_3_6_place_repair_timing.png` (run r20, `make picture PICTURE_STAGE=3_6_place_repair_timing`).*
 
 ## Targets and results
 
@@ -27,7 +28,7 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; routed `mee_short`: -721.9 ps at SS, -205.4 ps at FF | r10 sign-off |
-| placed slack at SS, trial netlist | -45 ps or better (5% of the period), `scan_en` held low | -77.9 ps on the RTL of r16 (1,920 endpoints, -50.9 ns); best -47.0 ps in r13b on the RTL of `3a05c8c`; -148.4 ps on the placement of r06 | r16, r13, r06 |
+| placed slack at SS, trial netlist | -45 ps or better (5% of the period), `scan_en` held low | -29.5 ps on the RTL of r20 with the committed flow (138 endpoints, -1.41 ns; hold 10.9 ps); -34.1 ps after the first repair alone; -77.9 ps in r16 before the placement bounds | r20, r16 |
 | hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF | r10 sign-off |
 | clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9 | r08, r09 |
 | insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3 | r08, r09 |
@@ -37,11 +38,11 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 | sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 88.5 cycles | bench `test=workload` |
-| starting utilization, `mee` | 52.5% | 52.24% (23,854.6 um2 of cells in 45,663.6 um2 free) on the RTL of r16; 52.37% in r06 | r16, r06 |
+| starting utilization, `mee` | 52.5% | 52.19% (23,830.0 um2 of cells in 45,663.6 um2 free) on the RTL of r20; 52.24% in r16 | r20, r16 |
 | starting utilization, `mee_short` | 56% | 58.36% (24,873.7 um2 of cells in 42,621.6 um2 free) | r07 |
 | outline, `mee` | about 2:1, long east-west | die 356.4 x 181.44 um (64,665.2 um2), core 352.08 x 177.12 um | r06 |
 | outline, `mee_short` | north strip of 6.25% of the free area ceded | die 356.4 x 172.8 um (61,585.9 um2), strip 8.64 um | r07 |
-| cells | about 50,000, at most 150,000 logic cells at synthesis | 157,998 logic cells, 177,782 cells at synthesis (r16); 158,650 and 178,206 in r06, 202,550 after the tree | r16, r06 |
+| cells | about 50,000, at most 150,000 logic cells at synthesis | 157,359 logic cells, 176,807 cells at synthesis (r20, 25,074 flops); 157,998 in r16; 158,650 and 178,206 in r06, 202,550 after the tree | r20, r16, r06 |
 | SLVT share | at most 35% | 1.63% of 202,550 cells on the routed `mee`, 1.19% of 198,989 on the routed `mee_short` | r08, r09 |
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases | r09 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
@@ -56,9 +57,9 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `17080c3` for the routed runs r08 to r12. Runs r13 and
-r16 changed it again, with the placed timing report as the reason (`runs/r13_placement.rst`,
-`runs/r14_synthesis_trials.rst`): the current RTL is placed but not routed, and every routed figure below comes from
+The design is **not signed off**. The RTL was frozen at commit `17080c3` for the routed runs r08 to r12. Runs r13, r16
+and r18 to r20 changed it again, with the placed timing report as the reason (`runs/r13_placement.rst`,
+`runs/r14_synthesis_trials.rst`, `runs/r17_port_bounds.rst`): the current RTL is placed but not routed, and every routed figure below comes from
 the RTL of `17080c3` and the flow before r13. Both outlines are routed to GDS: the base `mee`
 in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that leave violations
 (12,949 and 62,778). Each has been run through `signoff run` whole to its verdict (run r10,
@@ -68,6 +69,13 @@ stopped in its first pass on a pin without an access point (run r12, `runs/r12_e
 
 What is closed:
 
+- The trial netlist's placed bound is met: -29.5 ps at SS with `scan_en` held low after the placement's repair
+  (r20), against -45 ps. Fence regions beside the west pins during global placement (`flow/port_bounds.tcl`) hold
+  the R channel's registers and the AR inputs' logic, nets are weighed by slack at six points of global placement,
+  the threshold swap (`flow/vt_swap.tcl`) runs ahead of repair, and a second repair follows legalisation
+  (`flow/repair_again.tcl`). The spread between placements remains wide: the same placement flow on r19's RTL, which differs
+  from r20's in the root increment alone, left -52.6 ps after the first repair and -50.0 ps after a second
+  (`runs/r17_port_bounds.rst`). None of it is routed.
 - Every unit of the plan is written at full size, with the review fixes in it. The top-level bench (twelve runs) passes
   on the RTL, with coverage and mutant scores above their bars, and runs in CI.
 - Both Murphi models pass (`make model`, about 200 s), and each counterexample they found is a bench test.
@@ -106,16 +114,14 @@ What is open (also in `signoff/pending`):
 - The clock tree misses its own targets on both routed outlines: 151.4 ps of skew at SS and 619.8 ps of insertion on
   `mee`, 252.1 ps and 714.3 ps on `mee_short`, with macro offsets from 105.3 ps ahead to 43.0 ps behind the register
   mean on `mee` and from 106.0 ps ahead to 39.3 ps behind on `mee_short`.
-- Size: 157,998 logic cells at synthesis (r16) against the size check's 150,000 and the plan's 50,000. Mapping the
+- Placed timing of r20 meets its bound, but its worst paths, from `noc_arvalid` to the key store and the counter
+  macros, will lose about 60 ps once the macro clock branch leads the registers after the clock tree, and a
+  placement one RTL change away (r19) left -52.6 ps. The maintenance data select of r18 to r20 is one-hot and relies
+  on a LOOKUP hitting at most one way; no check asserts it (`runs/r17_port_bounds.rst`).
+- Size: 157,359 logic cells at synthesis (r20; 157,998 in r16) against the size check's 150,000 and the plan's 50,000. Mapping the
   flops with their data inverted at D took the count to 150,677, but the netlist then failed the placed rule script
   on its chains and needed a narrower core, on which the AR port paths failed by up to 158 ps (runs r14 and r15), so
   it was taken out again.
-- The trial netlist's placed bound (-45 ps at SS) is not met: -77.9 ps on the current RTL (r16) and -47.0 ps at
-  best (r13b). A threshold swap ahead of placement repair (`flow/vt_swap.tcl`) and six RTL fixes took the
-  placement from -148.4 ps to that range, but between the netlists of r13 to r16, which differ in a few dozen
-  registers, the worst slack spreads from -47.0 to -158.4 ps, each time on paths from the west pins or the counter
-  cache to logic placed far away (`runs/r13_placement.rst`). Holding the port logic at the west edge is the next
-  step; none of this has been routed.
 - The shortened outline starts at 58.4% rather than 56%, because the base's netlist after global placement carries
   that placement's buffering.
 - Five mutants survive the bench, four of the 30 over all modules (26 of 30, 86.7%) and one of the 20 in control. The
