@@ -75,6 +75,19 @@ proc feeds_only {inst members} {
   return 1
 }
 
+# each macro's box grown by its halo
+set macro_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  set halo [$inst getHalo]
+  set margin [expr {$halo eq "NULL" ? 0 : [$halo xMax]}]
+  lappend macro_keepouts [list [$inst getName] [expr {[$macro xMin] - $margin}] [expr {[$macro yMin] - $margin}] \
+    [expr {[$macro xMax] + $margin}] [expr {[$macro yMax] + $margin}]]
+}
+
 set placed_boxes {}
 foreach bound $bounds {
   lassign $bound name edge port_patterns register_patterns input_patterns
@@ -206,18 +219,13 @@ foreach bound $bounds {
     error "bounds: edge $edge is not handled"
   }
   set room [expr {[$core xMax] - [$core xMin]}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set macro [$inst getBBox]
-    set halo [$inst getHalo]
-    set margin [expr {$halo eq "NULL" ? 0 : [$halo xMax]}]
-    if {[$macro yMin] - $margin < $high && [$macro yMax] + $margin > $low} {
+  foreach keepout $macro_keepouts {
+    lassign $keepout macro_name mx0 my0 mx1 my1
+    if {$my0 < $high && $my1 > $low} {
       if {$edge eq "west"} {
-        set room [expr {min($room, [$macro xMin] - $margin - [$core xMin])}]
+        set room [expr {min($room, $mx0 - [$core xMin])}]
       } else {
-        set room [expr {min($room, [$core xMax] - [$macro xMax] - $margin)}]
+        set room [expr {min($room, [$core xMax] - $mx1)}]
       }
     }
   }
@@ -266,16 +274,10 @@ foreach bound $bounds {
   lassign $box x0 y0 x1 y1
 
   # The region must leave the macros and their halos alone.
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set macro [$inst getBBox]
-    set halo [$inst getHalo]
-    set margin [expr {$halo eq "NULL" ? 0 : [$halo xMax]}]
-    if {[$macro xMin] - $margin < $x1 && [$macro xMax] + $margin > $x0
-        && [$macro yMin] - $margin < $y1 && [$macro yMax] + $margin > $y0} {
-      error "bounds: $name region overlaps macro [$inst getName]"
+  foreach keepout $macro_keepouts {
+    lassign $keepout macro_name mx0 my0 mx1 my1
+    if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} {
+      error "bounds: $name region overlaps macro $macro_name"
     }
   }
 
