@@ -164,7 +164,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | --- | --- |
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check and its fault, the flow through placement of `mee` with its checks, `signoff run --early` on both levels, and the floorplan rule script with its fault (about 50 minutes on eight threads) |
 | `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short`, or `FLOW_VARIANT=band` or `stagger` for the floorplan trials of r11 (`flow/band.mk`, `flow/stagger.mk`), whose synthesis gives the base's netlist |
-| `make place-timing`, `report-placed` | the placement's own repair branch of `mee` (threshold swap by `flow/vt_swap.tcl`, then `repair_timing`), and its timing by unit at SS with `scan_en` held low (`flow/report_placed.tcl`): the trial netlist's placed figure |
+| `make place-timing`, `report-placed` | the placement's own repair branch of `mee` (threshold swap by `flow/vt_swap.tcl`, then `repair_timing`, then a second repair once legal by `flow/repair_again.tcl`; about an hour on six threads in r20), and its timing by unit at SS with `scan_en` held low (`flow/report_placed.tcl`): the trial netlist's placed figure |
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
 | `make eco` | the timing ECO on the routed `mee`: slew and hold repair at the fast corner, incremental routing, final report and GDS, as variant `eco` |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own checks (hours) |
