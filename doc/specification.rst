@@ -754,6 +754,13 @@ counter-data macros 2, 3, 4 and 6 missed 130 to 162 ps of setup into them and ha
 so their leads came to 30 ps. The key store's inputs had -6.7 ps of hold slack at the common lead, so it keeps 60 ps.
 Each macro's lead and the three slacks that set it are written to ``4_macro_clock.rpt``.
 
+A tree net is chosen for each macro buffer among those within 40 um of it, as the one nearest the macro's lead among
+those that keep the macro clock pin 35 to 85 ps ahead of the register mean, the clock report's window less 5 ps at
+each side for the change of the wires after routing. The nearest alone landed up to half a tree level late and left 22
+of 33 macro clock pins short of 30 ps in run r24. A new source changes the wire to the buffer and so the buffer's
+delay, so the choice is made again, up to four times, for the macros that are still outside the window. Where no net
+within 40 um keeps a macro inside the window, the one nearest its lead is taken, and the clock report fails.
+
 The clock report (``scripts/report_clocks.tcl``) gives the skew, insertion delay and macro offsets at SS and
 FF, and fails when the register skew of a clock exceeds 10% of the period, the insertion delay at SS exceeds 450 ps, a
 macro clock pin is not 30 to 90 ps ahead of the register mean at SS, or it is not ahead at FF.

@@ -16,6 +16,8 @@ export SETUP_SLACK_MARGIN = 0
 export MEE_MACRO_CLOCK_LEAD = 60
 export MEE_MACRO_LEAD_MIN = 30
 export MEE_MACRO_LEAD_MAX = 90
+# The macro buffer's source keeps each pin this far inside the window, for the change of its wires after routing
+export MEE_MACRO_LEAD_GUARD = 5
 export MEE_CTS_TNS_END_PERCENT = 5
 export MEE_CTS_SETUP_ITERATIONS = 600
 

@@ -118,11 +118,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Move each macro buffer to the tree net that its measured delay and its macro's target call for
-proc retarget_macro_buffers {macros targets candidates} {
+proc retarget_macro_buffers {macros targets candidates latest earliest {settled {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set index 0
+  set index -1
   dict for {inst_name pin_names} $macros {
+    incr index
+    if {$inst_name in $settled} {
+      continue
+    }
     set target [dict get $targets $inst_name]
     set branch [$block findInst "clkbuf_macro_$index"]
     set source_net [[$branch findITerm A] getNet]
@@ -136,18 +140,32 @@ proc retarget_macro_buffers {macros targets candidates} {
     set box [$branch getBBox]
     set branch_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set branch_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # Take the source nearest the target among those that keep the pin's arrival between earliest and latest
+    # (the window of leads less a guard): the nearest source alone lands up to half a tree level late, which
+    # left 22 of 33 macro pins short of the window's 30 ps in run r24. Only where no source within 40 um keeps
+    # the pin in the window is the nearest to the target taken.
     set best {}
     set best_error 1e9
+    set nearest {}
+    set nearest_error 1e9
     foreach candidate $candidates {
       lassign $candidate buffer net x y arrival
       if {abs($x - $branch_x) + abs($y - $branch_y) > 40} {
         continue
       }
-      set error [expr {abs($arrival + $delay - $target)}]
-      if {$error < $best_error} {
+      set at_pin [expr {$arrival + $delay}]
+      set error [expr {abs($at_pin - $target)}]
+      if {$error < $nearest_error} {
+        set nearest_error $error
+        set nearest $candidate
+      }
+      if {$at_pin <= $latest && $at_pin >= $earliest && $error < $best_error} {
         set best_error $error
         set best $candidate
       }
+    }
+    if {![llength $best]} {
+      set best $nearest
     }
     if {[llength $best]} {
       lassign $best buffer net x y arrival
@@ -155,14 +173,28 @@ proc retarget_macro_buffers {macros targets candidates} {
       [$branch findITerm A] connect $net
       puts [format "cts: %-44s buffer delay %5.1f ps, now from %s" $inst_name $delay [$buffer getName]]
     }
-    incr index
   }
+}
+
+# Macros whose clock pin arrives between earliest and latest at SS
+proc macros_in_window {macros latest earliest} {
+  set inside {}
+  dict for {inst_name pin_names} $macros {
+    set arrival [clock_rise_ps $inst_name/[lindex $pin_names 0] slow]
+    if {$arrival <= $latest && $arrival >= $earliest} {
+      lappend inside $inst_name
+    }
+  }
+  return $inside
 }
 set targets [dict create]
 dict for {inst_name pin_names} $macros {
   dict set targets $inst_name $target
 }
-retarget_macro_buffers $macros $targets $candidates
+set guard $::env(MEE_MACRO_LEAD_GUARD)
+set latest [expr {$register_mean - $::env(MEE_MACRO_LEAD_MIN) - $guard}]
+set earliest [expr {$register_mean - $::env(MEE_MACRO_LEAD_MAX) + $guard}]
+retarget_macro_buffers $macros $targets $candidates $latest $earliest
 
 # Give each macro a lead of its own from its paths at the common lead. A larger lead takes time from the setup of
 # the paths into the macro (the AR port addresses the counter macros and the key store in its own cycle) and gives
@@ -191,8 +223,18 @@ dict for {inst_name pin_names} $macros {
     $inst_name $chosen $input_slack $output_slack $hold_slack]
   puts "cts: [lindex $lead_report end]"
 }
-retarget_macro_buffers $macros $targets $candidates
-estimate_parasitics -placement
+# Repeat for the macros still outside the window, since a new source changes the wire to the macro's buffer and
+# so its delay
+set settled {}
+foreach pass {1 2 3 4} {
+  retarget_macro_buffers $macros $targets $candidates $latest $earliest $settled
+  estimate_parasitics -placement
+  set settled [macros_in_window $macros $latest $earliest]
+  puts "cts: pass $pass, [llength $settled] of [dict size $macros] macros inside the window"
+  if {[llength $settled] == [dict size $macros]} {
+    break
+  }
+}
 
 # Order the scan chains by the built tree
 source $::env(MEE_ROOT)/flow/scan_reorder.tcl
