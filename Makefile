@@ -23,7 +23,8 @@ ORFS := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_
 
 .PHONY: fourstate fourstate-fault all synth floorplan place cts grt route finish eco scan-netlist short place-timing power-sources \
   signoff views check-views check-views-fault picture congestion-map drop-map hotspots cut-demand rotated-macro-trial \
-  report-placed check-placed check-floorplan check-floorplan-fault early ci ci-signoff ci-flow ci-checks onehot onehot-fault \
+  report-placed check-placed check-placed-func check-placed-shift check-floorplan check-floorplan-fault early early-mee \
+  early-short ci ci-signoff ci-flow ci-checks onehot onehot-fault \
   model clean-flow
 
 all: place
@@ -119,10 +120,10 @@ power-sources: floorplan
 	MEE_CHECK_DB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/power_sources.tcl
 
 # Checks on the placed design
-check-placed: place
-	for mode in func shift; do \
-	  MEE_CHECK_DB=$(RESULTS)/3_place.odb MEE_FLOW_HOME=$(FLOW_HOME) MEE_MODE=$$mode $(OPENROAD) flow/check_placed.tcl || exit 1; \
-	done
+check-placed: check-placed-func check-placed-shift
+
+check-placed-func check-placed-shift: check-placed-%: place
+	MEE_CHECK_DB=$(RESULTS)/3_place.odb MEE_FLOW_HOME=$(FLOW_HOME) MEE_MODE=$* $(OPENROAD) flow/check_placed.tcl
 
 report-placed: place-timing
 	MEE_CHECK_DB=$(RESULTS)/3_6_place_repair_timing.odb MEE_FLOW_HOME=$(FLOW_HOME) $(OPENROAD) flow/report_placed.tcl
@@ -143,8 +144,13 @@ check-floorplan-fault:
 	  echo "check-floorplan-fault: the rule script failed the bad floorplan, as it must"; \
 	fi
 
-early: place synth
+# The shortened outline's early run reads the synthesized netlist, so it needs no placement
+early: early-mee early-short
+
+early-mee: place
 	signoff run signoff/mee.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb
+
+early-short: synth
 	signoff run signoff/mee_short.toml -j $(NUM_CORES) --early $(RESULTS)/1_2_yosys.v
 
 # Four-state reset check, and its fault, which must fail
@@ -172,7 +178,7 @@ ci-signoff:
 	signoff run signoff/mee.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mee.ci
 
 ci-flow:
-	$(MAKE) --no-print-directory -j1 check-placed check-floorplan early
+	$(MAKE) --no-print-directory -j5 check-placed check-floorplan early
 
 ci-checks:
 	$(MAKE) --no-print-directory -j1 fourstate-fault fourstate check-floorplan-fault onehot onehot-fault
