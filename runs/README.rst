@@ -319,6 +319,16 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - 24,518 after placement (53.69%)
      - 177,968 after placement
+   * - r25
+     - as r20
+     - r24's detailed routing, stopped in its second pass (swap); timing of r24's global routes by family
+     - -209.2 at SS on placement parasitics, 1,767 endpoints
+     - \-
+     - \-
+     - 0 (r24)
+     - 203,728 after the first pass
+     - as r24
+     - as r24
 
 Records
 -------
@@ -350,3 +360,5 @@ Records
 - ``r23_routing_probe.rst``: where the east-west demand comes from, rotated counter macros, a route probe of r22's
   tree at r08's derating, and hold read one corner at a time
 - ``r24_trunk_grt.rst``: the own clock trunk and its trials, and the flow's global routing at r08's derating
+- ``r25_route_ports.rst``: r24's detailed routing stopped by swap, r24's failing paths by family (most start at an
+  input port), a new choice of the macro clock sources tried on r24's tree, and the CI's checks side by side
