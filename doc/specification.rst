@@ -562,7 +562,8 @@ Clocks and resets
 ``ctl_clk_en``. The SDC creates it on that cell's output with edges 1, 2 and 5 of ``clk``. Every path between ``clk``
 and ``ctl_clk`` is synchronous and is timed in one ``clk`` period. The core side of the register block samples the front
 end's request registers and updates the registers that the front end reads only in cycles that end on a ``ctl_clk``
-edge, so that each value is stable for a whole control cycle.
+edge, so that each value is stable for a whole control cycle. It finds those cycles from ``ctl_clk_en`` registered once
+beside the pin: a cycle ends on a ``ctl_clk`` edge when the register is low, because the pin alternates.
 
 ``core_rst_n`` is registered by ``mee_reset_pipe`` on ``clk`` through three stages and distributed to the units as
 ``rst_n``. ``ctl_rst_n`` is registered by a second ``mee_reset_pipe`` on ``ctl_clk``. The minimum lengths in the
@@ -784,6 +785,25 @@ compares on the clean count, and tracks cycle 1 with its own copy of the stage's
 the read queue's release from the die-to-die master a cycle late, so that ``d2d_arready`` does not cross the die to
 the read credit in one cycle. The credit then returns a cycle late, which delays an AR only while the eight-entry
 queue is full.
+
+Port paths
+~~~~~~~~~~
+
+After the clock tree and global routing of run r24, almost every failing path started at an input port. The budgets
+leave 454 ps of the cycle to a NoC input, 499 ps to a south input and 544 ps to a die-to-die input, all counted from
+the mean clock arrival, and the worst paths ran from ``noc_arvalid`` through some ten gates to macros up to 300 um
+east. The RTL that followed gives each port path a register beside the port or a few gates before its registers and
+macro pins, and keeps the keystream latency at 26 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - before
+     - now
+   * - ``ctl_clk_en`` to the region table, keys and control registers
+     - enabled every register write of ``mee_regs``
+     - registered once beside the pin, and the register gives the phase
 
 Placement bounds
 ----------------

@@ -144,6 +144,8 @@ module mee_regs (
   logic         request_write;
 
   // Core request stage (clk)
+  logic         ctl_phase_q;
+  logic         ctl_edge;
   logic         core_done_q;
   logic         core_busy_q;
   logic         core_idle;
@@ -340,17 +342,25 @@ module mee_regs (
     end
   end
 
+  // Take the control phase from a register beside the pin. ctl_clk_en alternates, so a cycle ends on a ctl_clk
+  // edge exactly when the pin was low in the cycle before, and the pin's large fanout starts at a register.
+  always_ff @(posedge clk) begin
+    ctl_phase_q <= ctl_clk_en;
+  end
+
+  assign ctl_edge = ~ctl_phase_q;
+
   // Core request stage. It moves only in cycles that end on a ctl_clk edge, so the front end sees
   // core_done_q, core_busy_q and core_read_data_q stable for a whole control cycle.
   assign core_idle  = ~core_done_q & ~core_busy_q;
-  assign take       = ctl_clk_en & request_valid & core_idle;
+  assign take       = ctl_edge & request_valid & core_idle;
   assign write_take = take & request_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_done_q <= 1'b0;
       core_busy_q <= 1'b0;
-    end else if (ctl_clk_en) begin
+    end else if (ctl_edge) begin
       if (take) begin
         core_busy_q <= key_write_start;
         core_done_q <= ~key_write_start;
