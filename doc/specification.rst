@@ -282,7 +282,9 @@ of one phase have distinct block numbers, and results reach a pair in at most tw
 
 The d2d master holds a read line's AR back while an earlier read that has been sent still lacks its keystream, because
 memory may return bursts in any order and an R burst that cannot be accepted blocks the R channel. This adds nothing on
-an idle engine. The NoC slave accepts at most 8 reads and 16 writes in flight.
+an idle engine. It loads a new AR or AW only when the last one has been accepted, so each channel carries at most one
+burst in two cycles, and a line's two bursts take 4 of its 16.7 cycles. The NoC slave accepts at most 8 reads and 16
+writes in flight.
 
 Hash
 ----
@@ -804,6 +806,9 @@ macro pins, and keeps the keystream latency at 26 cycles:
    * - ``ctl_clk_en`` to the region table, keys and control registers
      - enabled every register write of ``mee_regs``
      - registered once beside the pin, and the register gives the phase
+   * - ``d2d_arready`` and ``d2d_awready`` to the address registers
+     - selected the next AR address and the read queue's release
+     - a new AR or AW is loaded only after the last one has been accepted
 
 Placement bounds
 ----------------

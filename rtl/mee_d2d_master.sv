@@ -130,7 +130,6 @@ module mee_d2d_master #(
   logic [1:0]           b_hold_resp;
 
   logic [1:0]           w_source;
-  logic                 aw_free;
   logic                 w_space;
   logic                 w_load;
   logic [127:0]         w_in_data;
@@ -194,7 +193,9 @@ module mee_d2d_master #(
   // Issue read addresses, the walker first. A line read waits while an earlier
   // read is out and still short of keystream, because memory may return bursts
   // in any order and a burst that cannot be taken blocks the R channel.
-  assign ar_free     = !d2d_arvalid || d2d_arready;
+  // A new address is loaded only once the last has gone, so that d2d_arready
+  // clears only d2d_arvalid; the AR channel then carries one burst in two cycles.
+  assign ar_free     = !d2d_arvalid;
   assign ar_walk     = active && ar_free && wd_ar_valid;
   assign ar_line     = active && ar_free && !wd_ar_valid && rf_count != '0 && !rf_skip[rf_head]
                        && (rf_mac_next || !rq_hold);
@@ -298,11 +299,12 @@ module mee_d2d_master #(
 
   // Send one burst at a time and its W beats only once its AW is accepted, so
   // that W order follows AW order and no slave sees data before its address.
-  assign aw_free     = !d2d_awvalid || d2d_awready;
+  // A burst's last beat leaves only after its AW handshake, so d2d_awvalid is
+  // low whenever no source is selected, and d2d_awready clears only d2d_awvalid.
   assign w_space     = !w_skid_valid && !d2d_awvalid;
-  assign aw_walk     = active && w_source == SOURCE_NONE && aw_free && wd_aw_valid;
-  assign aw_mac      = active && w_source == SOURCE_NONE && aw_free && !wd_aw_valid && mc_valid;
-  assign aw_line     = active && w_source == SOURCE_NONE && aw_free && !wd_aw_valid && !mc_valid && dl_valid;
+  assign aw_walk     = active && w_source == SOURCE_NONE && wd_aw_valid;
+  assign aw_mac      = active && w_source == SOURCE_NONE && !wd_aw_valid && mc_valid;
+  assign aw_line     = active && w_source == SOURCE_NONE && !wd_aw_valid && !mc_valid && dl_valid;
   assign w_walk      = w_source == SOURCE_WALK && w_space && wd_w_valid;
   assign w_line      = w_source == SOURCE_LINE && w_space && db_valid;
   assign w_mac       = w_source == SOURCE_MAC && w_space;
