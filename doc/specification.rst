@@ -779,8 +779,7 @@ placement of run r13 it took the worst slack from -305.3 ps to -178.5 ps and the
 of r06's placement from -336.7 ps to no better than -178 ps before it stalled.
 
 The RTL changes of runs r13 and r16 follow from the paths that the swap left. The R channel of the NoC slave is
-driven from the registers of its first entry, with the second entry as a skid, so that no multiplexer lies between a
-register and ``noc_rdata``. The next ``noc_wready`` is formed for both outcomes of the cycle's W beat and selected by
+driven straight from registers, so that no multiplexer lies between a register and ``noc_rdata``. The next ``noc_wready`` is formed for both outcomes of the cycle's W beat and selected by
 the handshake. Each round unit registers its start select in eight kept copies, one for each pair of S-boxes. The
 counter cache's store-buffer ready, which reaches ``noc_arready`` in the same cycle, selects one of three kept
 compares on the clean count, and tracks cycle 1 with its own copy of the stage's valid register. The NoC slave takes
@@ -806,6 +805,14 @@ macro pins, and keeps the keystream latency at 26 cycles:
    * - ``ctl_clk_en`` to the region table, keys and control registers
      - enabled every register write of ``mee_regs``
      - registered once beside the pin, and the register gives the phase
+   * - ``noc_wvalid`` and ``noc_awvalid`` to the NoC slave
+     - enabled the W beat buffer, the AW fields, the write credit and the next write entry
+     - the buffer's free entry loads while ``noc_wready`` is high and the AW fields while ``noc_awready`` is high; the
+       credit and the next entry follow the registered AW handshake
+   * - ``noc_rready`` and ``noc_bready`` to the response registers
+     - selected the R register and its skid entry, and the B register
+     - the R and B registers load only when empty, so each ready clears only its valid bit; the skid entry was never
+       used, because a beat is fetched only while the R register is empty
    * - ``d2d_arready`` and ``d2d_awready`` to the address registers
      - selected the next AR address and the read queue's release
      - a new AR or AW is loaded only after the last one has been accepted

@@ -1,9 +1,9 @@
 # Placement bounds for the logic of the west ports, ahead of global placement
 #
-# Global placement put the registers of the R channel (entry 0 drives noc_rdata, entry 1 is its skid) beside the
-# pending buffer at the east edge, 300 um from their west pins: each data bit has one net to its pin and one from
-# the buffer, so wire length does not choose a side. noc_rready then selected every register across the die, the
-# worst path of the placement (run r16). A fence region beside the pins holds these registers, and the logic that
+# Global placement put the registers of the R channel (they drive noc_rdata) beside the pending buffer at the east
+# edge, 300 um from their west pins: each data bit has one net to its pin and one from the buffer, so wire length
+# does not choose a side. noc_rready then selected every register across the die, the worst path of the placement
+# (run r16). A fence region beside the pins holds these registers, and the logic that
 # feeds only them, during global placement. flow/port_bounds_release.tcl removes the region again before the
 # resizer, so that later stages and the written design carry no region.
 #

@@ -200,16 +200,13 @@ module mee_noc_slave #(
   logic         r_issue_zero;
   logic         r_issue_data;
   logic         r_issue_last;
-  logic         ro_valid [2];
-  logic [127:0] ro_data  [2];
-  logic [7:0]   ro_id    [2];
-  logic [1:0]   ro_resp  [2];
-  logic         ro_last  [2];
-  logic [1:0]   ro_count;
+  logic         ro_valid;
+  logic [127:0] ro_data;
+  logic [7:0]   ro_id;
+  logic [1:0]   ro_resp;
+  logic         ro_last;
   logic         ro_push;
   logic [127:0] ro_push_data;
-  logic         ro_push_last;
-  logic         ro_pop;
   logic         b_start;
 
   // hold every ready low until a cycle after reset
@@ -258,10 +255,12 @@ module mee_noc_slave #(
   assign single = ~|(free_mask & ~first_bit);
 
   // The next read and write entries are picked a cycle ahead, so that the
-  // AR handshake never waits on a search of the free mask. The handshakes
-  // arrive late from the ports, so they only select among masks built from flops.
+  // AR handshake never waits on a search of the free mask. The AR handshake
+  // arrives late from the port, so it only selects among masks built from flops.
+  // The write entry is replaced a cycle after its AW, because AW stays closed
+  // until the write's beats are in.
   assign read_need  = ar_handshake || !read_cand_ok;
-  assign write_need = aw_handshake || !write_cand_ok;
+  assign write_need = aw_seen || !write_cand_ok;
   assign write_pick = read_need ? (last_any && !single) : last_any;
 
   always_comb begin
@@ -402,7 +401,7 @@ module mee_noc_slave #(
       // The NoC slave then counts the queue a cycle fuller than it is, which never lets it overflow.
       read_release <= rq_release;
       read_credit  <= read_credit + READ_BITS'(ar_handshake) - READ_BITS'(read_release);
-      write_credit <= write_credit + WRITE_BITS'(aw_handshake) - WRITE_BITS'(wq_release);
+      write_credit <= write_credit + WRITE_BITS'(aw_seen) - WRITE_BITS'(wq_release);
     end
   end
 
@@ -410,6 +409,8 @@ module mee_noc_slave #(
   assign w_handshake = noc_wvalid && noc_wready;
   assign w_beat_bad  = noc_wstrb != 16'hFFFF || (noc_wlast != (w_index == 3'd3));
 
+  // Copy the AW fields in every cycle in which AW is open, so that awvalid enables none of them. AW is open only
+  // while no write is in progress, and W is closed then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_busy     <= 1'b0;
@@ -422,8 +423,7 @@ module mee_noc_slave #(
       w_index    <= '0;
       done_valid <= 1'b0;
     end else begin
-      if (aw_handshake) begin
-        w_busy   <= 1'b1;
+      if (noc_awready) begin
         aw_entry <= write_cand;
         aw_addr  <= noc_awaddr;
         aw_id    <= noc_awid;
@@ -431,7 +431,11 @@ module mee_noc_slave #(
         aw_len   <= noc_awlen;
         aw_bad   <= noc_awburst != 2'b01 || noc_awsize != 3'd4 || noc_awlen != 8'd3 || noc_awaddr[5:0] != 6'd0;
         w_index  <= '0;
-      end else if (w_handshake) begin
+      end
+      if (aw_handshake) begin
+        w_busy <= 1'b1;
+      end
+      if (w_handshake) begin
         if (w_beat_bad) begin
           aw_bad <= 1'b1;
         end
@@ -503,13 +507,16 @@ module mee_noc_slave #(
         wf_valid[wf_head] <= 1'b0;
         wf_head           <= !wf_head;
       end
-      if (w_handshake) begin
-        wf_valid[wf_tail] <= 1'b1;
+      // The tail entry is free whenever wready is high, so load it then and let wvalid set only its valid bit.
+      if (noc_wready) begin
         wf_entry[wf_tail] <= aw_entry;
         wf_beat[wf_tail]  <= w_index[1:0];
         wf_data[wf_tail]  <= noc_wdata;
         wf_write[wf_tail] <= !aw_bad && !w_index[2];
         wf_last[wf_tail]  <= noc_wlast;
+      end
+      if (w_handshake) begin
+        wf_valid[wf_tail] <= 1'b1;
         wf_tail           <= !wf_tail;
       end
       wf_count   <= wf_count_next;
@@ -601,8 +608,8 @@ module mee_noc_slave #(
 
   // A read request stays up until its acknowledge returns with the data a cycle
   // later, so that no state here waits on the register-file grant.
-  assign r_issue_zero = r_active && r_zero && ro_count == 2'd0;
-  assign nr_valid     = r_active && !r_zero && !r_wait && ro_count == 2'd0;
+  assign r_issue_zero = r_active && r_zero && !ro_valid;
+  assign nr_valid     = r_active && !r_zero && !r_wait && !ro_valid;
   assign nr_entry     = r_current;
   assign nr_beat      = r_beat;
   assign r_issue_data = r_wait && nr_ack;
@@ -645,61 +652,36 @@ module mee_noc_slave #(
 
   assign ro_push      = r_issue_zero || r_issue_data;
   assign ro_push_data = r_issue_data ? nr_data : 128'd0;
-  assign ro_push_last = r_issue_last;
-  assign ro_pop       = noc_rvalid && noc_rready;
 
-  // Entry 0 drives the R channel from its registers, and entry 1 holds a beat that arrives while entry 0 waits.
+  // A beat is fetched only while the R register is empty, so load it then and let rready clear only its valid bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ro_count <= '0;
-      for (int i = 0; i < 2; i++) begin
-        ro_valid[i] <= 1'b0;
-        ro_data[i]  <= '0;
-        ro_id[i]    <= '0;
-        ro_resp[i]  <= '0;
-        ro_last[i]  <= 1'b0;
-      end
-    end else begin
-      if (ro_pop || !ro_valid[0]) begin
-        if (ro_valid[1]) begin
-          ro_valid[0] <= 1'b1;
-          ro_data[0]  <= ro_data[1];
-          ro_id[0]    <= ro_id[1];
-          ro_resp[0]  <= ro_resp[1];
-          ro_last[0]  <= ro_last[1];
-          ro_valid[1] <= ro_push;
-        end else begin
-          ro_valid[0] <= ro_push;
-        end
-      end else if (ro_push) begin
-        ro_valid[1] <= 1'b1;
-      end
-
-      // load the pushed beat into the entry that takes it
-      if (ro_push && (ro_pop || !ro_valid[0]) && !ro_valid[1]) begin
-        ro_data[0] <= ro_push_data;
-        ro_id[0]   <= r_id;
-        ro_resp[0] <= r_resp_code;
-        ro_last[0] <= ro_push_last;
-      end else if (ro_push) begin
-        ro_data[1] <= ro_push_data;
-        ro_id[1]   <= r_id;
-        ro_resp[1] <= r_resp_code;
-        ro_last[1] <= ro_push_last;
-      end
-      ro_count <= ro_count + 2'(ro_push) - 2'(ro_pop);
+      ro_valid <= 1'b0;
+      ro_data  <= '0;
+      ro_id    <= '0;
+      ro_resp  <= '0;
+      ro_last  <= 1'b0;
+    end else if (ro_push) begin
+      ro_valid <= 1'b1;
+      ro_data  <= ro_push_data;
+      ro_id    <= r_id;
+      ro_resp  <= r_resp_code;
+      ro_last  <= r_issue_last;
+    end else if (noc_rready) begin
+      ro_valid <= 1'b0;
     end
   end
 
-  assign noc_rvalid = ro_valid[0];
-  assign noc_rdata  = ro_data[0];
-  assign noc_rid    = ro_id[0];
-  assign noc_rresp  = ro_resp[0];
-  assign noc_rlast  = ro_last[0];
+  assign noc_rvalid = ro_valid;
+  assign noc_rdata  = ro_data;
+  assign noc_rid    = ro_id;
+  assign noc_rresp  = ro_resp;
+  assign noc_rlast  = ro_last;
 
-  // answer writes in AW order
+  // Answer writes in AW order. A response starts only while the B register is empty, so that bready clears only its
+  // valid bit.
   assign b_pick_load  = !b_pick_valid && write_order_count != '0;
-  assign b_start      = b_pick_valid && resp_done[b_pick] && (!noc_bvalid || noc_bready);
+  assign b_start      = b_pick_valid && resp_done[b_pick] && !noc_bvalid;
 
   // Free the entry a cycle after its B response starts, so that bready reaches no entry decode.
   always_ff @(posedge clk) begin
@@ -723,6 +705,6 @@ module mee_noc_slave #(
   end
 
   assign pend_empty = !ar_seen && !aw_seen && read_order_count == '0 && write_order_count == '0 && !r_pick_valid && !b_pick_valid
-                      && !r_active && ro_count == '0 && !noc_bvalid && !w_busy && !done_valid;
+                      && !r_active && !ro_valid && !noc_bvalid && !w_busy && !done_valid;
 
 endmodule
