@@ -435,9 +435,10 @@ SLVERR (and zero data for a read); the registers are reset in any case.
 
 Where two valid regions overlap, the lower-numbered one serves the request.
 
-``LATENCY`` samples a read that is dispatched while no sample is in progress: it counts from the cycle in which the
-read's AR handshake takes place (cycle 0) to the first cycle in which the engine is ready to accept that read's data
-from ``d2d_``. With a memory that answers at once, that is the cycle of the first ``d2d_`` R handshake of the read. The
+``LATENCY`` samples a read that is dispatched in the cycle of its AR handshake while no sample is in progress. A read
+that waits for an earlier request, or is replayed, is not sampled. The count runs from the cycle in which the read's AR
+handshake takes place (cycle 0) to the first cycle in which the engine is ready to accept that read's data from
+``d2d_``. With a memory that answers at once, that is the cycle of the first ``d2d_`` R handshake of the read. The
 design value on an idle engine with the counter block cached is 26.
 
 Interrupt

@@ -68,7 +68,9 @@ Each rule firing is one clock cycle. Cycle 0 samples the counter macro, cycle 1 
 precedence of the specification, cycle 2 selects the way, merges the store buffer and increments a write's minor, and
 cycle 3 commits. A failed check squashes the request and every younger one into the replay queue, which issues again
 in order once the cause has cleared. While the walker is busy, dispatch issues nothing, and the walker uses the
-maintenance port only while no request is in cycles 0 to 2 and the store buffer is empty.
+maintenance port only while no request is in cycles 0 to 2 and the store buffer is empty. The store buffer drains one
+entry in a cycle that it reserves after a cycle with no request in cycle 0, and dispatch issues nothing in that
+cycle.
 
 The model checks that every commit is in issue order, that a read commits with the counter of the last write to its
 line, that a write commits with exactly one more than the last write and never reuses a counter, that the store buffer
@@ -92,15 +94,15 @@ Results
    * - ``protocol``
      - 2,179,396
      - 6,919,833
-     - 24 s
+     - 22 s
    * - ``counter_pipeline``
-     - 964,889
-     - 3,556,440
-     - 28 s
+     - 1,013,637
+     - 3,819,544
+     - 30 s
    * - ``counter_pipeline`` with one store-buffer entry
-     - 725,416
-     - 2,782,482
-     - 18 s
+     - 756,844
+     - 2,945,207
+     - 20 s
 
 Findings
 --------
@@ -203,7 +205,7 @@ Broken variants
      - a zero line for a written line
      - as in the first finding
    * - drain while cycle 1 holds a request (``drain_under_cycle_1``)
-     - cache differs from the reference
+     - read committed with a stale counter
      - as in the second finding
    * - stop for one cycle when full (``store_full_stall``)
      - store buffer overflow

@@ -65,10 +65,13 @@ Units
 Read and write flow
 -------------------
 
-The NoC slave accepts an AR when dispatch can issue it in the same cycle and a pending entry is free. It allocates the
-entry at the handshake, and the counter and key macros are addressed from the AR fields in that cycle. An AW allocates an
-entry at its handshake. Its W beats are written as plaintext into the entry, and the write is issued to dispatch after
-its last beat, with a flag that says whether the format and strobes were legal. Reads are issued ahead of waiting writes.
+The NoC slave accepts an AR when its hold register is empty and a pending entry is free, and it allocates the entry at
+the handshake. When no held read or finished write waits and dispatch is ready, the read is issued in its handshake
+cycle, and the counter and key macros are addressed from the AR fields in that cycle. Otherwise the read waits in the
+hold register. An AW allocates an entry at its handshake. Its W beats are written as plaintext into the entry, and the
+write is issued to dispatch after its last beat, with a flag that says whether the format and strobes were legal. A held
+read is issued ahead of waiting writes. A read whose AR arrives while a write waits is held, and that one write can go
+first.
 
 Dispatch runs a three-stage pipeline on each request (table below), then commits it to the pending buffer in cycle 3. A
 read commits with its counter. The pending buffer issues the data AR and the MAC-slot AR, and the AES core computes the
@@ -106,9 +109,9 @@ returned, and the NoC slave sends the write's B response in order.
    * - 26
      - the entry's keystream is complete; the first d2d R beat can be accepted
  
-The bound of the specification is 26 cycles, so the design has no cycle to spare. The count holds for a read hit that
-finds the round units free. Under load, reads are handed AES slots ahead of writes, and the bench reports the loaded
-latency as well.
+The bound of the specification is 26 cycles, so the design has no cycle to spare. The count holds for a read hit that is
+issued in its handshake cycle and finds the round units free. Under load, reads are handed AES slots ahead of writes,
+and the bench reports the loaded latency as well.
 
 Rates
 ~~~~~
@@ -125,7 +128,9 @@ four cycles. A line needs five beats on the d2d port and four on the NoC port, w
 Dispatch
 --------
 
-Dispatch issues at most one request a cycle. A request that cannot complete (a counter miss, a hazard, a page
+Dispatch issues at most one request a cycle. It issues nothing in a cycle that the counter cache keeps for a store-buffer
+drain or that the AES core keeps for a key fetch or a key write. Each unit reserves such a cycle one cycle ahead, so
+that the AR valid never selects a macro address. A request that cannot complete (a counter miss, a hazard, a page
 overflow) is not committed. The request and every younger one in the pipeline are squashed, and they are issued again in
 order from the replay queue once the cause has cleared. A miss hands the block to the tree walker, and dispatch issues
 nothing while the walker is busy, so the walker owns the counter cache and requests are served in order. A counter miss
@@ -150,8 +155,10 @@ The counter cache keeps the last written halves in a store buffer of four entrie
 lookup of the same half takes the buffer's copy, merged in cycle 2. A write in cycle 2 is visible to the request in
 cycle 2 of the next cycle, so two writes to one block in consecutive cycles both count. The store buffer writes the
 macro only in a cycle in which neither cycle 0 nor cycle 1 of the pipeline holds a request, because a request in cycle 1
-already holds the macro's old half and would lose the drained entry. Dispatch issues a request only when the entries in
-use, plus the writes in cycles 1 and 2, plus the request itself if it is a write, are at most four.
+already holds the macro's old half and would lose the drained entry. It reserves the cycle after each cycle in which no
+request was issued, while an entry is dirty, and dispatch issues nothing in the reserved cycle, so drains alternate
+with cycles open to dispatch. Dispatch issues a request only when the entries in use, plus the writes in cycles 1 and
+2, plus the request itself if it is a write, are at most four.
 
 A write's increment sets the way's dirty flop in cycle 2, and every hit makes its way the most recent. A request
 replayed for a hazard waits until the entry that blocks it retires.
@@ -252,7 +259,9 @@ each later round key in two stages, one context per phase on each of its two dat
 each phase to every unit, where each slot selects its own.
 
 Dispatch reads the key store in cycle 0 (``key_rd_valid``, ``key_rd_id``). The core keeps that key with its ID and
-uses it for the next job with the same key ID. Any other job reads the key store again before it can start.
+uses it for the next job with the same key ID. Any other job reads the key store again before it can start. Such a
+fetch, and a key write from the registers, takes the port in a cycle that the core reserves one cycle ahead, a fetch
+before a write, and it lowers ``key_rd_ready`` for that cycle.
 
 Results leave on one lane for each round unit, at most one block a lane a cycle, and their consumers take them
 without back-pressure. Within one phase the blocks of a lane group have distinct block numbers.
@@ -299,15 +308,21 @@ Unit interfaces
 Signals are named from the receiving unit's point of view only where a table says so. All units run on ``clk`` with
 ``rst_n``, except the front end of ``mee_regs``. Vectors of a lane or an entry are flattened, lane 0 in the low bits.
 
-.. list-table:: NoC slave to dispatch (request, issue in the handshake cycle)
+.. list-table:: NoC slave to dispatch (request, issued in the cycle of ``req_ready``)
    :header-rows: 1
 
    * - signal
      - width
      - meaning
-   * - ``req_valid``, ``req_ready``
-     - 1, 1
-     - handshake; the handshake cycle is dispatch cycle 0
+   * - ``req_queued``
+     - 1
+     - a held read or a finished write is offered; its fields come from registers
+   * - ``req_ar_valid``
+     - 1
+     - the AR handshake of this cycle, offered only while ``req_queued`` is low
+   * - ``req_ready``
+     - 1
+     - dispatch issues the offered request in this cycle (dispatch cycle 0)
    * - ``req_write``
      - 1
      - write
@@ -316,10 +331,10 @@ Signals are named from the receiving unit's point of view only where a table say
      - illegal burst, length, size, alignment or strobes
    * - ``req_addr``
      - 40
-     - byte address (for a read, straight from ``noc_araddr`` in the AR handshake cycle)
-   * - ``req_id``, ``req_key``, ``req_len``
-     - 8, 6, 8
-     - AXI ID, key ID (``*user``), burst length
+     - byte address (straight from ``noc_araddr`` while ``req_queued`` is low)
+   * - ``req_key``
+     - 6
+     - key ID (``*user``)
    * - ``req_entry``
      - 6
      - the pending entry allocated at the AR or AW handshake
@@ -350,7 +365,7 @@ Signals are named from the receiving unit's point of view only where a table say
      - key ID
    * - ``commit_sample``
      - 1
-     - a read committed in cycle 3 of its AR handshake, to be timed into ``LATENCY``
+     - a read issued in its AR handshake cycle and committed in cycle 3, to be timed into ``LATENCY``
    * - ``match_line`` (to pending), ``match_hit`` (from pending)
      - 34, 1
      - combinational: a committed entry that has not retired holds this line
@@ -367,6 +382,9 @@ Signals are named from the receiving unit's point of view only where a table say
    * - ``key_rd_valid``, ``key_rd_id``
      - 1, 6
      - dispatch cycle 0 key prefetch (port A only)
+   * - ``key_rd_ready``
+     - 1
+     - low in a cycle that the core keeps for a fetch or a key write; dispatch issues nothing then
    * - ``j?_valid``, ``j?_ready``
      - 1, 1
      - handshake; port A ``ja_ready`` is high only when the queue can take every job that dispatch has in flight
@@ -779,13 +797,12 @@ placement of run r13 it took the worst slack from -305.3 ps to -178.5 ps and the
 of r06's placement from -336.7 ps to no better than -178 ps before it stalled.
 
 The RTL changes of runs r13 and r16 follow from the paths that the swap left. The R channel of the NoC slave is
-driven straight from registers, so that no multiplexer lies between a register and ``noc_rdata``. The next ``noc_wready`` is formed for both outcomes of the cycle's W beat and selected by
-the handshake. Each round unit registers its start select in eight kept copies, one for each pair of S-boxes. The
-counter cache's store-buffer ready, which reaches ``noc_arready`` in the same cycle, selects one of three kept
-compares on the clean count, and tracks cycle 1 with its own copy of the stage's valid register. The NoC slave takes
-the read queue's release from the die-to-die master a cycle late, so that ``d2d_arready`` does not cross the die to
-the read credit in one cycle. The credit then returns a cycle late, which delays an AR only while the eight-entry
-queue is full.
+driven straight from registers, so that no multiplexer lies between a register and ``noc_rdata``. The next
+``noc_wready`` is formed for both outcomes of the cycle's W beat and selected by the handshake. Each round unit
+registers its start select in eight kept copies, one for each pair of S-boxes. The counter cache's store-buffer ready
+selects one of three kept compares on the clean count. The NoC slave takes the read queue's release from the
+die-to-die master a cycle late, so that the release does not cross the die to the read credit in one cycle. The credit
+then returns a cycle late, which delays an AR only while the eight-entry queue is full.
 
 Port paths
 ~~~~~~~~~~
@@ -802,6 +819,19 @@ macro pins, and keeps the keystream latency at 26 cycles:
    * - path
      - before
      - now
+   * - ``noc_arvalid`` to the counter and key macros
+     - selected the request and the macro address through the issue of dispatch
+     - passes two gates to the macro enables; every address select comes from registers, so ``noc_araddr`` and
+       ``noc_aruser`` pass one multiplexer in each of the NoC slave, dispatch and the macro's unit
+   * - ``noc_arvalid`` to ``key_valid`` and the key read pipeline
+     - a key fetch or key write took the port only when dispatch did not
+     - fetches and key writes take cycles reserved one cycle ahead
+   * - ``noc_arvalid`` to the registers of dispatch cycle 1
+     - enabled them
+     - they load in every cycle
+   * - registers of the counter cache to ``noc_arready``
+     - the AR waited for dispatch to be ready in the same cycle
+     - an AR that dispatch cannot take waits in a hold register, so ``noc_arready`` comes from NoC slave registers
    * - ``ctl_clk_en`` to the region table, keys and control registers
      - enabled every register write of ``mee_regs``
      - registered once beside the pin, and the register gives the phase

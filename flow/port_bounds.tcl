@@ -7,8 +7,8 @@
 # feeds only them, during global placement. flow/port_bounds_release.tcl removes the region again before the
 # resizer, so that later stages and the written design carry no region.
 #
-# The AR channel starts a counter lookup in the cycle of its handshake, so noc_arvalid steers the macros' enables and
-# address through the dispatch's issue. Placement put that issue logic 150 um east of the pins, near the AES core
+# The AR channel starts a counter lookup in the cycle of its handshake, so noc_arvalid steers the macros' enables
+# through the dispatch's issue. Placement put that issue logic 150 um east of the pins, near the AES core
 # whose queue room it also reads, and each port-to-macro path crossed the die twice (runs r16 and r17c). A second
 # region beside the AR pins holds the logic within eight levels of the AR inputs, so that each such path leaves the
 # port's corner once, on one buffered wire; the other inputs of that logic come from registers, with a whole cycle.

@@ -118,14 +118,13 @@ module mee #(
 
   // unit nets
   logic ctl_quiesce;
-  logic req_valid;
+  logic req_queued;
+  logic req_ar_valid;
   logic req_ready;
   logic req_write;
   logic req_bad;
   logic [39:0] req_addr;
-  logic [7:0] req_id;
   logic [5:0] req_key;
-  logic [7:0] req_len;
   logic [5:0] req_entry;
   logic [63:0] entry_write;
   logic nw_valid;
@@ -158,6 +157,7 @@ module mee #(
   logic [33:0] match_line;
   logic match_hit;
   logic key_rd_valid;
+  logic key_rd_ready;
   logic [5:0] key_rd_id;
   logic ja_valid;
   logic ja_ready;
@@ -198,7 +198,7 @@ module mee #(
   logic [1:0] lookup_way;
   logic [63:0] lookup_major;
   logic [6:0] lookup_minor;
-  logic store_ready;
+  logic lookup_ready;
   logic maint_allow;
   logic mt_valid;
   logic mt_ready;
@@ -358,14 +358,13 @@ module mee #(
     .noc_rvalid (noc_rvalid),
     .noc_rready (noc_rready),
     .ctl_quiesce (ctl_quiesce),
-    .req_valid (req_valid),
+    .req_queued (req_queued),
+    .req_ar_valid (req_ar_valid),
     .req_ready (req_ready),
     .req_write (req_write),
     .req_bad (req_bad),
     .req_addr (req_addr),
-    .req_id (req_id),
     .req_key (req_key),
-    .req_len (req_len),
     .req_entry (req_entry),
     .entry_write (entry_write),
     .nw_valid (nw_valid),
@@ -393,14 +392,13 @@ module mee #(
   mee_dispatch u_dispatch (
     .clk (clk),
     .rst_n (rst_n),
-    .req_valid (req_valid),
+    .req_queued (req_queued),
+    .req_ar_valid (req_ar_valid),
     .req_ready (req_ready),
     .req_write (req_write),
     .req_bad (req_bad),
     .req_addr (req_addr),
-    .req_id (req_id),
     .req_key (req_key),
-    .req_len (req_len),
     .req_entry (req_entry),
     .commit_valid (commit_valid),
     .commit_entry (commit_entry),
@@ -412,6 +410,7 @@ module mee #(
     .match_line (match_line),
     .match_hit (match_hit),
     .key_rd_valid (key_rd_valid),
+    .key_rd_ready (key_rd_ready),
     .key_rd_id (key_rd_id),
     .ja_valid (ja_valid),
     .ja_ready (ja_ready),
@@ -452,7 +451,7 @@ module mee #(
     .lookup_way (lookup_way),
     .lookup_major (lookup_major),
     .lookup_minor (lookup_minor),
-    .store_ready (store_ready),
+    .lookup_ready (lookup_ready),
     .maint_allow (maint_allow)
   );
 
@@ -469,7 +468,7 @@ module mee #(
     .lookup_way (lookup_way),
     .lookup_major (lookup_major),
     .lookup_minor (lookup_minor),
-    .store_ready (store_ready),
+    .lookup_ready (lookup_ready),
     .maint_allow (maint_allow),
     .mt_valid (mt_valid),
     .mt_ready (mt_ready),
@@ -586,6 +585,7 @@ module mee #(
     .clk (clk),
     .rst_n (rst_n),
     .key_rd_valid (key_rd_valid),
+    .key_rd_ready (key_rd_ready),
     .key_rd_id (key_rd_id),
     .ja_valid (ja_valid),
     .ja_ready (ja_ready),

@@ -3,6 +3,7 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      key_rd_valid,
+  output logic                      key_rd_ready,
   input  logic [5:0]                key_rd_id,
   input  logic                      ja_valid,
   output logic                      ja_ready,
@@ -55,6 +56,9 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
   logic         fetch_busy;
   logic         fetch_issue;
   logic [5:0]   fetch_id;
+  logic         fetch_turn;
+  logic         write_turn;
+  logic         fetch_next;
 
   logic         read_valid;
   logic         read_fetch;
@@ -72,13 +76,28 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
   logic [31:0]  fetched_rotated;
   logic [31:0]  fetched_sub_word;
 
-  // give the port to the prefetch, then to a queue fetch, then to a key write
-  assign fetch_issue = !key_rd_valid && fetch_want && !fetch_busy;
-  assign store_write = !key_rd_valid && !(fetch_want && !fetch_busy) && kw_valid;
-  assign kw_ready = !key_rd_valid && !(fetch_want && !fetch_busy);
+  // Reserve the port a cycle ahead for a queue fetch, else for a key write, and hold the prefetch off in that
+  // cycle, so that the AR valid never selects the key store address.
+  assign fetch_next = fetch_want && !fetch_busy && !fetch_turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_turn <= 1'b0;
+      write_turn <= 1'b0;
+    end else begin
+      fetch_turn <= fetch_next;
+      write_turn <= kw_valid && !write_turn && !fetch_next;
+    end
+  end
+
+  // A fetch whose entry has meanwhile found its key in the held copy is dropped.
+  assign key_rd_ready = !fetch_turn && !write_turn;
+  assign fetch_issue = fetch_turn && fetch_want;
+  assign store_write = write_turn && kw_valid;
+  assign kw_ready = write_turn;
   assign store_ce = key_rd_valid || fetch_issue || store_write;
   assign store_we = store_write;
-  assign store_addr = key_rd_valid ? key_rd_id : (fetch_issue ? fetch_id : kw_id);
+  assign store_addr = key_rd_ready ? key_rd_id : (fetch_turn ? fetch_id : kw_id);
 
   mee_sram_64x256 u_key_store (
     .clk   (clk),

@@ -20,7 +20,7 @@ module mee_counter_cache (
   output logic [6:0]   lookup_minor,
 
   // issue and maintenance control
-  output logic         store_ready,
+  output logic         lookup_ready,
   input  logic         maint_allow,
 
   // maintenance port
@@ -104,9 +104,7 @@ module mee_counter_cache (
   // store buffer
   logic [STORE_ENTRIES-1:0]          buffer_valid;
   logic [STORE_ENTRIES-1:0]          buffer_dirty;
-  logic [STORE_ENTRIES-1:0]          buffer_drained;
   logic [STORE_ENTRIES-1:0]          buffer_written;
-  logic [STORE_ENTRIES-1:0]          drain_waiting;
   logic [STORE_ENTRIES-1:0][5:0]     buffer_set;
   logic [STORE_ENTRIES-1:0][1:0]     buffer_way;
   logic [STORE_ENTRIES-1:0]          buffer_half;
@@ -141,10 +139,11 @@ module mee_counter_cache (
   logic        sweep_last;
 
   logic        mt_accept;
-  logic        mt_port;
   logic [1:0]  victim_way;
   logic        drain;
   logic [1:0]  drain_entry;
+  logic        other_port;
+  logic [5:0]  other_addr;
 
   // cycle 1 fields of the request
   logic [5:0]  s1_set;
@@ -158,7 +157,6 @@ module mee_counter_cache (
   // accept a maintenance operation
   assign mt_ready  = maint_allow && !(|buffer_dirty) && !mt_busy;
   assign mt_accept = mt_valid && mt_ready;
-  assign mt_port   = (mt_accept && mt_op != OP_INVALIDATE) || sweep_active;
 
   // choose the victim way, an invalid way first
   always_comb begin
@@ -171,32 +169,41 @@ module mee_counter_cache (
   end
 
   // pick the store buffer entry to drain
-  assign drain_waiting = buffer_dirty & ~buffer_drained;
-
   always_comb begin
     drain_entry = '0;
     for (int e = STORE_ENTRIES - 1; e >= 0; e--) begin
-      if (drain_waiting[e]) begin
+      if (buffer_dirty[e]) begin
         drain_entry = 2'(e);
       end
     end
   end
 
-  // Drain only in a cycle that leaves the macro port free. A lookup in cycle 0 always wins.
-  assign drain = !lookup_valid && !mt_port && (|drain_waiting);
-
-  // drive the macro address
-  always_comb begin
-    if (lookup_valid) begin
-      macro_addr = lookup_set;
-    end else if (sweep_active) begin
-      macro_addr = sweep_set;
-    end else if (mt_accept) begin
-      macro_addr = mt_set;
+  // Give the port to the store buffer in the cycle after one without a lookup, and hold dispatch off in that cycle,
+  // so that the AR valid never selects the macro address. Drains alternate with issue cycles, and no cycle 0 or 1
+  // holds a request when a drain writes the macro.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain <= 1'b0;
     end else begin
-      macro_addr = buffer_set[drain_entry];
+      drain <= !lookup_valid && !drain && (|buffer_dirty);
     end
   end
+
+  // Address the macros from the lookup unless maintenance or a drain has the port. Those selects come from
+  // registers, so the set index from noc_araddr passes one multiplexer here.
+  assign other_port = sweep_active || mt_accept || drain;
+
+  always_comb begin
+    if (sweep_active) begin
+      other_addr = sweep_set;
+    end else if (mt_accept) begin
+      other_addr = mt_set;
+    end else begin
+      other_addr = buffer_set[drain_entry];
+    end
+  end
+
+  assign macro_addr = other_port ? other_addr : lookup_set;
 
   // share one write bus for each half
   always_comb begin
@@ -398,7 +405,7 @@ module mee_counter_cache (
   logic [255:0] store_half;
   logic [1:0]   alloc_entry;
   logic [2:0]   alloc_count;
-  logic         ready_s1_valid;
+  logic         store_ready;
   logic         pending_s1;
   (* keep *) logic clean_over_0;
   (* keep *) logic clean_over_1;
@@ -427,22 +434,15 @@ module mee_counter_cache (
     end
   end
 
-  // Keep room for the writes in cycles 1 and 2 and for the request about to issue. This ready reaches the AR port
-  // in the same cycle, so the pending writes select one of three kept compares on the clean count, which synthesis
-  // would otherwise fold into an adder behind them, and cycle 1 is tracked by a kept copy of s1_valid.
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_s1_valid <= 1'b0;
-    end else begin
-      ready_s1_valid <= lookup_valid;
-    end
-  end
-
+  // Keep room for the writes in cycles 1 and 2 and for the request about to issue. This ready gates the macro
+  // enables in the same cycle, so the pending writes select one of three kept compares on the clean count, which
+  // synthesis would otherwise fold into an adder behind them.
   assign clean_over_0 = alloc_count > 3'd0;
   assign clean_over_1 = alloc_count > 3'd1;
   assign clean_over_2 = alloc_count > 3'd2;
-  assign pending_s1   = ready_s1_valid && lookup_write;
+  assign pending_s1   = s1_valid && lookup_write;
   assign store_ready  = pending_s1 && s2_write ? clean_over_2 : pending_s1 || s2_write ? clean_over_1 : clean_over_0;
+  assign lookup_ready = store_ready && !drain;
 
   // update the store buffer
   always_comb begin
@@ -451,18 +451,7 @@ module mee_counter_cache (
     end
   end
 
-  // Clear a drained entry's dirty flop a cycle after the macro write, so that the AR valid, which decides the
-  // drain, reaches only the macro pins. An entry written again in the drain cycle stays dirty.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buffer_drained <= '0;
-    end else begin
-      for (int e = 0; e < STORE_ENTRIES; e++) begin
-        buffer_drained[e] <= drain && drain_entry == 2'(e) && !buffer_written[e];
-      end
-    end
-  end
-
+  // An entry written again in the drain cycle stays dirty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= '0;
@@ -471,7 +460,7 @@ module mee_counter_cache (
       buffer_valid <= '0;
     end else begin
       for (int e = 0; e < STORE_ENTRIES; e++) begin
-        if (buffer_drained[e]) begin
+        if (drain && drain_entry == 2'(e)) begin
           buffer_dirty[e] <= 1'b0;
         end
         if (buffer_written[e]) begin

@@ -4,14 +4,13 @@ module mee_dispatch (
   input  logic           rst_n,
 
   // request from the NoC slave
-  input  logic           req_valid,
+  input  logic           req_queued,
+  input  logic           req_ar_valid,
   output logic           req_ready,
   input  logic           req_write,
   input  logic           req_bad,
   input  logic [39:0]    req_addr,
-  input  logic [7:0]     req_id,
   input  logic [5:0]     req_key,
-  input  logic [7:0]     req_len,
   input  logic [5:0]     req_entry,
 
   // commit to the pending buffer
@@ -27,6 +26,7 @@ module mee_dispatch (
 
   // AES core port A
   output logic           key_rd_valid,
+  input  logic           key_rd_ready,
   output logic [5:0]     key_rd_id,
   output logic           ja_valid,
   input  logic           ja_ready,
@@ -73,7 +73,7 @@ module mee_dispatch (
   input  logic [1:0]     lookup_way,
   input  logic [63:0]    lookup_major,
   input  logic [6:0]     lookup_minor,
-  input  logic           store_ready,
+  input  logic           lookup_ready,
   output logic           maint_allow
 );
 
@@ -101,18 +101,18 @@ module mee_dispatch (
     logic [5:0]  entry;
   } request_t;
 
-  // The AXI ID and burst length stay with the pending entry.
-  logic unused_request;
-  assign unused_request = ^{req_id, req_len, req_addr[5:0]};
+  // The line offset is checked in the NoC slave.
+  logic unused_offset;
+  assign unused_offset = ^req_addr[5:0];
 
   // pipeline registers
   logic        s1_valid;
   request_t    s1_request;
-  logic        s1_replay;
+  logic        s1_late;
 
   logic        s2_valid;
   request_t    s2_request;
-  logic        s2_replay;
+  logic        s2_late;
   logic        s2_error;
   logic        s2_hazard;
   logic [2:0]  s2_region;
@@ -124,7 +124,7 @@ module mee_dispatch (
   logic [1:0]  s3_kind;
   logic [1:0]  s3_cause;
   request_t    s3_request;
-  logic        s3_replay;
+  logic        s3_late;
   logic [39:0] s3_mac_addr;
   logic [63:0] s3_major;
   logic [6:0]  s3_minor;
@@ -143,6 +143,8 @@ module mee_dispatch (
   logic        squash;
   logic        can_issue;
   logic        replay_issue;
+  logic        issue_queued;
+  logic        issue_port;
   logic        issue;
   request_t    source;
 
@@ -150,15 +152,18 @@ module mee_dispatch (
   assign squash = s3_valid && !s3_commit;
 
   // Issue only while the AES queue has room for this job and every one still in the pipeline. ja_ready counts
-  // the jobs in flight, so the job of cycle 3 is pushed without a handshake.
-  assign can_issue = !wk_busy && !squash && store_ready && ja_ready;
+  // the jobs in flight, so the job of cycle 3 is pushed without a handshake. The counter cache and the key store
+  // each take a cycle of their own port now and then, and say so a cycle ahead.
+  assign can_issue = !wk_busy && !squash && lookup_ready && key_rd_ready && ja_ready;
 
   assign req_ready    = can_issue && replay_count == 2'd0;
   assign replay_issue = can_issue && replay_count != 2'd0 && replay_state == REPLAY_RUN;
 
-  // Form the issue as one select on the replay count, so that an AR valid from the port passes two gates before
-  // it steers the macro address.
-  assign issue = can_issue && (replay_count != 2'd0 ? replay_state == REPLAY_RUN : req_valid);
+  // Issue the replay queue's head or a queued request, else the AR in its handshake cycle. Only the AR valid comes
+  // late from the port, so it passes two gates to the macro enables.
+  assign issue_queued = replay_issue || (req_ready && req_queued);
+  assign issue_port   = req_ready && !req_queued;
+  assign issue        = issue_queued || (req_ar_valid && issue_port);
 
   // select the request of cycle 0
   always_comb begin
@@ -188,11 +193,11 @@ module mee_dispatch (
     end
   end
 
+  // Load cycle 1 in every cycle, so that the AR valid enables none of it. A request that did not issue in its
+  // handshake cycle is marked late and is not timed into LATENCY.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      s1_request <= source;
-      s1_replay  <= replay_count != 2'd0;
-    end
+    s1_request <= source;
+    s1_late    <= replay_count != 2'd0 || req_queued;
   end
 
   assign lookup_line  = s1_request.line;
@@ -270,7 +275,7 @@ module mee_dispatch (
   always_ff @(posedge clk) begin
     if (s1_valid) begin
       s2_request <= s1_request;
-      s2_replay  <= s1_replay;
+      s2_late    <= s1_late;
       s2_error   <= s1_error;
       s2_hazard  <= s1_hazard;
       s2_region  <= region_index;
@@ -325,7 +330,7 @@ module mee_dispatch (
       s3_kind     <= s2_kind;
       s3_cause    <= s2_cause;
       s3_request  <= s2_request;
-      s3_replay   <= s2_replay;
+      s3_late     <= s2_late;
       s3_mac_addr <= s2_mac_addr;
       s3_major    <= lookup_major;
       s3_minor    <= s2_request.write ? lookup_minor + 7'd1 : lookup_minor;
@@ -341,7 +346,7 @@ module mee_dispatch (
   assign commit_line     = s3_request.line;
   assign commit_mac_addr = s3_mac_addr;
   assign commit_key      = s3_request.key;
-  assign commit_sample   = commit_valid && s3_kind == KIND_READ && !s3_replay;
+  assign commit_sample   = commit_valid && s3_kind == KIND_READ && !s3_late;
 
   assign ja_valid = commit_valid && (s3_kind == KIND_READ || s3_kind == KIND_WRITE);
   assign ja_kind  = 2'd0;

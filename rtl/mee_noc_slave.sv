@@ -40,14 +40,13 @@ module mee_noc_slave #(
 
   input  logic          ctl_quiesce,
 
-  output logic          req_valid,
+  output logic          req_queued,
+  output logic          req_ar_valid,
   input  logic          req_ready,
   output logic          req_write,
   output logic          req_bad,
   output logic [39:0]   req_addr,
-  output logic [7:0]    req_id,
   output logic [5:0]    req_key,
-  output logic [7:0]    req_len,
   output logic [5:0]    req_entry,
 
   output logic [63:0]   entry_write,
@@ -122,18 +121,20 @@ module mee_noc_slave #(
 
   // address channels
   logic         ar_can;
-  logic         read_offer;
   logic         ar_handshake;
   logic         aw_handshake;
   logic         write_issue;
+  logic         ar_held;
+  logic [39:0]  held_addr;
+  logic [5:0]   held_key;
+  logic [5:0]   held_entry;
+  logic         held_bad;
 
   // write data intake
   logic         w_busy;
   logic [5:0]   aw_entry;
   logic [39:0]  aw_addr;
-  logic [7:0]   aw_id;
   logic [5:0]   aw_key;
-  logic [7:0]   aw_len;
   logic         aw_bad;
   logic [2:0]   w_index;
   logic         w_handshake;
@@ -141,9 +142,7 @@ module mee_noc_slave #(
   logic         done_valid;
   logic [5:0]   done_entry;
   logic [39:0]  done_addr;
-  logic [7:0]   done_id;
   logic [5:0]   done_key;
-  logic [7:0]   done_len;
   logic         done_bad;
 
   logic         wf_valid [2];
@@ -163,9 +162,7 @@ module mee_noc_slave #(
   // writes waiting for dispatch
   logic [5:0]   wq_entry [QUEUE_DEPTH];
   logic [39:0]  wq_addr  [QUEUE_DEPTH];
-  logic [7:0]   wq_id    [QUEUE_DEPTH];
   logic [5:0]   wq_key   [QUEUE_DEPTH];
-  logic [7:0]   wq_len   [QUEUE_DEPTH];
   logic         wq_bad   [QUEUE_DEPTH];
   logic [1:0]   wq_head;
   logic [1:0]   wq_tail;
@@ -309,23 +306,49 @@ module mee_noc_slave #(
     end
   end
 
-  // offer a read straight from the AR channel, else the oldest finished write
+  // Accept an AR whenever the hold register is free. The read goes to dispatch in its handshake cycle when no held
+  // read or finished write waits and dispatch is ready, and waits in the hold register otherwise.
   assign ar_can       = active && read_cand_ok && !ctl_quiesce && read_credit != READ_BITS'(READ_DEPTH)
-                        && bad_count < 3'd3;
-  assign read_offer   = noc_arvalid && ar_can;
-  assign noc_arready  = ar_can && req_ready;
-  assign ar_handshake = read_offer && req_ready;
-  assign write_issue  = !read_offer && wq_count != '0 && req_ready;
+                        && bad_count < 3'd3 && !ar_held;
+  assign noc_arready  = ar_can;
+  assign ar_handshake = noc_arvalid && ar_can;
+  assign req_ar_valid = ar_handshake;
+  assign req_queued   = ar_held || wq_count != '0;
+  assign write_issue  = !ar_held && wq_count != '0 && req_ready;
 
-  assign req_valid = read_offer || wq_count != '0;
-  assign req_write = !read_offer;
+  // Select the request by registers only, so that the AR fields reach dispatch through one multiplexer.
   assign bad_read  = noc_arburst != 2'b01 || noc_arsize != 3'd4 || noc_arlen != 8'd3 || noc_araddr[5:0] != 6'd0;
-  assign req_bad   = read_offer ? bad_read : wq_bad[wq_head];
-  assign req_addr  = read_offer ? noc_araddr : wq_addr[wq_head];
-  assign req_id    = read_offer ? noc_arid : wq_id[wq_head];
-  assign req_key   = read_offer ? noc_aruser : wq_key[wq_head];
-  assign req_len   = read_offer ? noc_arlen : wq_len[wq_head];
-  assign req_entry = read_offer ? read_cand : wq_entry[wq_head];
+  assign req_write = !ar_held && wq_count != '0;
+  assign req_bad   = !req_queued ? bad_read : (ar_held ? held_bad : wq_bad[wq_head]);
+  assign req_addr  = !req_queued ? noc_araddr : (ar_held ? held_addr : wq_addr[wq_head]);
+  assign req_key   = !req_queued ? noc_aruser : (ar_held ? held_key : wq_key[wq_head]);
+  assign req_entry = !req_queued ? read_cand : (ar_held ? held_entry : wq_entry[wq_head]);
+
+  // hold an AR that dispatch did not take in its handshake cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_held <= 1'b0;
+    end else if (ar_held) begin
+      ar_held <= !req_ready;
+    end else begin
+      ar_held <= ar_handshake && (req_queued || !req_ready);
+    end
+  end
+
+  // Copy the AR fields while the hold register is free, so that arvalid enables none of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_addr  <= '0;
+      held_key   <= '0;
+      held_entry <= '0;
+      held_bad   <= 1'b0;
+    end else if (!ar_held) begin
+      held_addr  <= noc_araddr;
+      held_key   <= noc_aruser;
+      held_entry <= read_cand;
+      held_bad   <= bad_read;
+    end
+  end
 
   // accept an AW only when its W beats can follow at once
   assign noc_awready  = active && write_cand_ok && !ctl_quiesce && !w_busy && !done_valid
@@ -416,9 +439,7 @@ module mee_noc_slave #(
       w_busy     <= 1'b0;
       aw_entry   <= '0;
       aw_addr    <= '0;
-      aw_id      <= '0;
       aw_key     <= '0;
-      aw_len     <= '0;
       aw_bad     <= 1'b0;
       w_index    <= '0;
       done_valid <= 1'b0;
@@ -426,9 +447,7 @@ module mee_noc_slave #(
       if (noc_awready) begin
         aw_entry <= write_cand;
         aw_addr  <= noc_awaddr;
-        aw_id    <= noc_awid;
         aw_key   <= noc_awuser;
-        aw_len   <= noc_awlen;
         aw_bad   <= noc_awburst != 2'b01 || noc_awsize != 3'd4 || noc_awlen != 8'd3 || noc_awaddr[5:0] != 6'd0;
         w_index  <= '0;
       end
@@ -459,16 +478,12 @@ module mee_noc_slave #(
     if (!rst_n) begin
       done_entry <= '0;
       done_addr  <= '0;
-      done_id    <= '0;
       done_key   <= '0;
-      done_len   <= '0;
       done_bad   <= 1'b0;
     end else if (!done_valid) begin
       done_entry <= aw_entry;
       done_addr  <= aw_addr;
-      done_id    <= aw_id;
       done_key   <= aw_key;
-      done_len   <= aw_len;
       done_bad   <= aw_bad || w_beat_bad;
     end
   end
@@ -535,18 +550,14 @@ module mee_noc_slave #(
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         wq_entry[i] <= '0;
         wq_addr[i]  <= '0;
-        wq_id[i]    <= '0;
         wq_key[i]   <= '0;
-        wq_len[i]   <= '0;
         wq_bad[i]   <= 1'b0;
       end
     end else begin
       if (wq_push) begin
         wq_entry[wq_tail] <= done_entry;
         wq_addr[wq_tail]  <= done_addr;
-        wq_id[wq_tail]    <= done_id;
         wq_key[wq_tail]   <= done_key;
-        wq_len[wq_tail]   <= done_len;
         wq_bad[wq_tail]   <= done_bad;
         wq_tail           <= wq_tail + 2'd1;
       end

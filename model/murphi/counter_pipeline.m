@@ -91,6 +91,7 @@ var
   way_recent: way_t;
   macro: array[way_t] of counter_t;
   store: array[store_t] of store_entry_t;
+  drain_turn: boolean;
 
   -- walker and memory
   walker: walker_state_t;
@@ -323,6 +324,8 @@ var
   port_walker: boolean;
   ready: boolean;
   drained: boolean;
+  want_drain: boolean;
+  next_turn: boolean;
   writes: 0..4;
   candidate: queued_t;
   can_issue: boolean;
@@ -333,6 +336,7 @@ begin
   clear_stage(n2);
   clear_stage(n3);
   squash := false;
+  want_drain := store_used() > 0;
 
   -- commit in cycle 3
   if s3.valid then
@@ -478,9 +482,9 @@ begin
   else
   end;
 
-  -- drain one store-buffer entry into the macro
+  -- drain one store-buffer entry into the macro in a cycle reserved for it
   drained := false;
-  if !s0.valid & (!DRAIN_AFTER_CYCLE_1 | !s1.valid) & !port_walker then
+  if drain_turn & !port_walker then
     for e: store_t do
       if store[e].valid & !drained then
         drained := true;
@@ -533,6 +537,11 @@ begin
     if store_used() = STORE_COUNT then can_issue := false; end;
   end;
 
+  -- Reserve the next cycle for a drain after a cycle without a lookup. Dispatch issues nothing in it.
+  next_turn := !drain_turn & want_drain & (!DRAIN_AFTER_CYCLE_1 | !s0.valid);
+  if next_turn then can_issue := false; end;
+  drain_turn := next_turn;
+
   if can_issue then
     s0.valid := true;
     s0.write := candidate.write;
@@ -574,6 +583,7 @@ begin
     undefine store[e];
     store[e].valid := false;
   end;
+  drain_turn := false;
 
   walker := W_IDLE;
   walker_finish();

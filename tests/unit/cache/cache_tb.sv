@@ -14,13 +14,14 @@ module cache_tb;
 
   // dispatch ports
   logic         req_valid;
+  logic         req_fresh;
+  logic         req_queued;
+  logic         req_ar_valid;
   logic         req_ready;
   logic         req_write;
   logic         req_bad;
   logic [39:0]  req_addr;
-  logic [7:0]   req_id;
   logic [5:0]   req_key;
-  logic [7:0]   req_len;
   logic [5:0]   req_entry;
   logic         commit_valid;
   logic [5:0]   commit_entry;
@@ -32,6 +33,7 @@ module cache_tb;
   logic [33:0]  match_line;
   logic         match_hit;
   logic         key_rd_valid;
+  logic         key_rd_ready;
   logic [5:0]   key_rd_id;
   logic         ja_valid;
   logic         ja_ready;
@@ -74,7 +76,7 @@ module cache_tb;
   logic [1:0]   lookup_way;
   logic [63:0]  lookup_major;
   logic [6:0]   lookup_minor;
-  logic         store_ready;
+  logic         lookup_ready;
   logic         maint_allow;
 
   // maintenance port
@@ -186,6 +188,7 @@ module cache_tb;
     logic [39:0] addr;
     logic [5:0]  key;
     logic [5:0]  entry;
+    logic        fresh;
     int          handshake;
   } issued_t;
 
@@ -212,10 +215,17 @@ module cache_tb;
     source_queue.push_back(request);
   endtask
 
+  // A request is offered as the NoC slave offers an AR in its handshake cycle, and as a held request from the next
+  // cycle on if dispatch did not take it.
+  assign req_ar_valid = req_valid && req_fresh;
+  assign req_queued   = req_valid && !req_fresh;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
+      req_fresh <= 1'b1;
     end else begin
+      req_fresh <= !(req_valid && !req_ready);
       if (req_valid && req_ready) begin
         issued_t record;
         record.write     = req_write;
@@ -223,6 +233,7 @@ module cache_tb;
         record.addr      = req_addr;
         record.key       = req_key;
         record.entry     = req_entry;
+        record.fresh     = req_fresh;
         record.handshake = cycle;
         issued_queue.push_back(record);
         requests_issued++;
@@ -230,7 +241,7 @@ module cache_tb;
         next_entry  = next_entry + 6'd1;
         source_wait = (source_queue.size() != 0) ? source_queue[0].delay : 0;
       end
-      if (req_valid && !req_ready && !store_ready) begin
+      if (req_valid && !req_ready && !u_cache.store_ready) begin
         store_stalls++;
       end
       if (source_queue.size() != 0 && source_wait == 0) begin
@@ -249,8 +260,16 @@ module cache_tb;
     end
   end
 
-  assign req_id  = 8'h5a;
-  assign req_len = 8'd3;
+  // The key store takes a cycle of its own port now and then during the random traffic.
+  logic key_port_random = 1'b0;
+
+  assign key_rd_ready = !key_port_random || cycle % 11 != 5;
+
+  always @(posedge clk) begin
+    if (rst_n && key_rd_valid && !key_rd_ready) begin
+      fail("key prefetch in a cycle that the key store keeps");
+    end
+  end
 
   // pending buffer stand-in
   logic [63:0]  pending_busy;
@@ -364,7 +383,7 @@ module cache_tb;
           if ((expect_kind == 2'd2 || expect_kind == 2'd3) && ja_valid) begin
             fail("AES job for a zero line or an error");
           end
-          if (commit_sample != (commit_kind == 2'd0 && cycle == expect_request.handshake + 3)) begin
+          if (commit_sample != (commit_kind == 2'd0 && cycle == expect_request.handshake + 3 && expect_request.fresh)) begin
             fail("commit_sample wrong");
           end
           if (cycle != expect_request.handshake + 3) begin
@@ -758,6 +777,7 @@ module cache_tb;
     $display("test: random traffic");
     retire_min = 1;
     retire_max = 40;
+    key_port_random = 1'b1;
     for (int i = 0; i < 3000; i++) begin
       int page;
       int line;
@@ -781,6 +801,7 @@ module cache_tb;
       end
     end
     wait_idle();
+    key_port_random = 1'b0;
 
     $display("test: cache and memory match the model");
     check_owns <= 1'b1;

@@ -131,14 +131,13 @@ module line_tb;
   logic         d2d_rvalid;
   logic         d2d_rready;
 
-  logic         req_valid;
+  logic         req_queued;
+  logic         req_ar_valid;
   logic         req_ready;
   logic         req_write;
   logic         req_bad;
   logic [39:0]  req_addr;
-  logic [7:0]   req_id;
   logic [5:0]   req_key;
-  logic [7:0]   req_len;
   logic [5:0]   req_entry;
 
   logic         commit_valid;
@@ -285,6 +284,7 @@ module line_tb;
   stage_t stage3;
   logic   sample_busy;
   logic   hazard;
+  logic   req_issue;
   logic [6:0] commit_minor;
 
   assign match_line = req_addr[39:6];
@@ -294,6 +294,7 @@ module line_tb;
                   || (stage2.valid && stage2.line == req_addr[39:6])
                   || (stage3.valid && stage3.line == req_addr[39:6]);
   assign req_ready = rst_n && !hazard && aes_lines < 4;
+  assign req_issue = (req_queued || req_ar_valid) && req_ready;
 
   // decide each commit on the clock edge from the minor counter table
   always @(posedge clk) begin
@@ -305,13 +306,13 @@ module line_tb;
     end else begin
       stage_t next;
       logic [6:0] value;
-      stage1.valid  <= req_valid && req_ready;
+      stage1.valid  <= req_issue;
       stage1.write  <= req_write;
       stage1.bad    <= req_bad;
       stage1.line   <= req_addr[39:6];
       stage1.key    <= req_key;
       stage1.entry  <= req_entry;
-      stage1.sample <= !req_write && !sample_busy;
+      stage1.sample <= !req_write && !sample_busy && !req_queued;
       stage1.kind   <= 2'd0;
       stage1.minor  <= 7'd0;
       stage2 <= stage1;
@@ -621,7 +622,7 @@ module line_tb;
     end else begin
       // AR channel
       if (noc_arvalid && noc_arready) begin
-        ar_cycle[req_entry] = int'(cycle);
+        ar_cycle[u_noc_slave.read_cand] = int'(cycle);
         read_expect.push_back(read_requests.pop_front());
       end
       if (noc_arvalid && !noc_arready) begin
@@ -951,7 +952,7 @@ module line_tb;
     rst_n = 1'b0;
     for (int i = 0; i < 8; i++) begin
       @(negedge clk);
-      if (i >= 1 && (noc_arready || noc_awready || noc_wready || noc_rvalid || noc_bvalid || req_valid
+      if (i >= 1 && (noc_arready || noc_awready || noc_wready || noc_rvalid || noc_bvalid || req_queued || req_ar_valid
                      || d2d_arvalid || d2d_awvalid || d2d_wvalid || d2d_rready || d2d_bready
                      || wd_ar_ready || wd_aw_ready || wd_w_ready || wd_r_valid || wd_b_valid)) begin
         $display("ERROR cycle %0d: a port handshakes during reset", cycle);
