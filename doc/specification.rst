@@ -846,6 +846,12 @@ macro pins, and keeps the keystream latency at 26 cycles:
    * - ``d2d_arready`` and ``d2d_awready`` to the address registers
      - selected the next AR address and the read queue's release
      - a new AR or AW is loaded only after the last one has been accepted
+   * - maintenance set to the walker's result registers
+     - the set index selected the set's valid flops ahead of the tag compare and the 512-bit data select
+     - the set's valid and dirty flops are registered at the accept
+   * - dispatch cycle 1 valid to the hazard match
+     - selected the line that the pending buffer matches
+     - the replay state selects it
 
 Placement bounds
 ----------------

@@ -129,9 +129,10 @@ module mee_counter_cache (
   // maintenance state
   logic        mt_busy;
   logic [1:0]  mt_op_q;
-  logic [5:0]  mt_set_q;
   logic [1:0]  mt_way_q;
   logic [27:0] mt_tag_q;
+  logic [3:0]  mt_set_valid;
+  logic [3:0]  mt_set_dirty;
   logic        sweep_active;
   logic [5:0]  sweep_set;
   logic        sweep_check;
@@ -519,21 +520,24 @@ module mee_counter_cache (
   always_ff @(posedge clk) begin
     if (mt_accept) begin
       mt_op_q  <= mt_op;
-      mt_set_q <= mt_set;
       mt_tag_q <= mt_tag;
       mt_way_q <= (mt_op == OP_VICTIM) ? victim_way : mt_way;
+      mt_set_valid <= way_valid[mt_set];
+      mt_set_dirty <= way_dirty[mt_set];
     end
     sweep_check_set <= sweep_set;
     sweep_last      <= sweep_set == 6'd63;
   end
 
-  // report the result of LOOKUP and VICTIM
+  // Report the result of LOOKUP and VICTIM from the set's valid and dirty flops taken at the accept, so that the
+  // set index selects none of them on the way to the result data. Nothing else changes them while the pipeline is
+  // empty.
   logic [3:0] mt_hit_way;
   logic [1:0] mt_result_way;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      mt_hit_way[w] = way_valid[mt_set_q][w] && macro_rtag[w] == mt_tag_q;
+      mt_hit_way[w] = mt_set_valid[w] && macro_rtag[w] == mt_tag_q;
     end
   end
 
@@ -546,8 +550,8 @@ module mee_counter_cache (
 
   assign mt_hit       = |mt_hit_way;
   assign mt_way_out   = mt_result_way;
-  assign mt_valid_out = way_valid[mt_set_q][mt_result_way];
-  assign mt_dirty_out = way_dirty[mt_set_q][mt_result_way];
+  assign mt_valid_out = mt_set_valid[mt_result_way];
+  assign mt_dirty_out = mt_set_dirty[mt_result_way];
   assign mt_tag_out   = macro_rtag[mt_result_way];
 
   // Select the result's data with a one-hot AND-OR straight from the tag compares, so that they steer the 512-bit

@@ -259,7 +259,8 @@ module mee_dispatch (
   assign s1_error = s1_request.bad || !ctl_enable || s1_request.key == 6'd0 || !key_valid[s1_request.key] ||
                     !region_found;
 
-  assign match_line = s1_valid ? s1_request.line : replay_queue[0].line;
+  // Match the replay queue's head while a hazard replay waits, when cycle 1 is always empty.
+  assign match_line = replay_state == REPLAY_HAZARD ? replay_queue[0].line : s1_request.line;
   assign s1_hazard  = match_hit || (s2_valid && s2_request.line == s1_request.line) ||
                       (s3_valid && s3_request.line == s1_request.line);
 
@@ -402,7 +403,7 @@ module mee_dispatch (
       end
       case (replay_state)
         REPLAY_HAZARD: begin
-          if (!s1_valid && !match_hit) begin
+          if (!match_hit) begin
             replay_state <= REPLAY_RUN;
           end
         end

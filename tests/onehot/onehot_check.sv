@@ -3,9 +3,10 @@
 module mee_onehot_check (
   input logic        clk,
   input logic        rst_n,
+  input logic        mt_accept,
+  input logic [5:0]  mt_set,
   input logic        mt_done,
   input logic [1:0]  mt_op_q,
-  input logic [5:0]  mt_set_q,
   input logic [27:0] mt_tag_q,
   input logic [3:0]  mt_hit_way,
   input logic        s1_valid,
@@ -13,16 +14,20 @@ module mee_onehot_check (
   input logic [3:0]  hit_way
 );
 
-  logic s2_valid;
-  int   maintenance_hits = 0;
+  logic       s2_valid;
+  logic [5:0] mt_set_q;
+  int         maintenance_hits = 0;
   int   lookup_hits = 0;
 
-  // track cycle 2 of a lookup
+  // track cycle 2 of a lookup and the set of a maintenance operation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
+    end
+    if (mt_accept) begin
+      mt_set_q <= mt_set;
     end
   end
 
@@ -49,9 +54,10 @@ endmodule
 bind mee_counter_cache mee_onehot_check u_onehot_check (
   .clk        (clk),
   .rst_n      (rst_n),
+  .mt_accept  (mt_accept),
+  .mt_set     (mt_set),
   .mt_done    (mt_done),
   .mt_op_q    (mt_op_q),
-  .mt_set_q   (mt_set_q),
   .mt_tag_q   (mt_tag_q),
   .mt_hit_way (mt_hit_way),
   .s1_valid   (s1_valid),
