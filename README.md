@@ -20,11 +20,12 @@ carry none and are grey). The routing still holds 12,949 violations of the route
 
 ## Targets and results
 
-Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures come
-from `make ci` on a clean clone. Timing, power, drop, routing, DRC and LVS figures of the routed levels come from the
-whole sign-off runs of r10 (`signoff run signoff/mee.toml` and `signoff run signoff/mee_short.toml`, on the databases
-of r08 and r09), which both ended SIGNOFF OPEN; skew and insertion figures come from the own clock report with the
-extracted parasitics. Figures before routing are from the flow's own reports, with placement parasitics.
+Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures
+come from sign-off's function checks, run as the last column says. Timing, power, drop, routing, DRC and LVS figures
+of the routed levels come from the whole sign-off runs of r10 (`signoff run signoff/mee.toml` and `signoff run
+signoff/mee_short.toml`, on the databases of r08 and r09), which both ended SIGNOFF OPEN; skew and insertion figures
+come from the own clock report with the extracted parasitics. Figures before routing are from the flow's own reports,
+with placement parasitics.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -37,9 +38,9 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 | macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan on the own trunk (placement parasitics): 14.7 to 61.7 ps ahead at SS, 22 of 33 under 30 ps, all 33 ahead at FF | r08, r09, r24 |
 | global routing | no overflow, at a derating under which detailed routing converges | at the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current RTL and floorplan at r08's derating: no overflow after 11 passes (r24, the flow's own global routing, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r08, r24, r23, r22 |
 | detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 204,126 violations after the first pass on r22's tree at r08's derating (r08's first pass: 153,873), not routed further | r08, r09, r23; r10 sign-off |
-| sustained rate on counter hits | at most 18 cycles a line | 17.16 cycles a line | bench `test=workload` |
+| sustained rate on counter hits | at most 18 cycles a line | 17.11 cycles a line (17.16 before the port path changes) | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
-| loaded keystream latency | reported | 88.5 cycles | bench `test=workload` |
+| loaded keystream latency | reported | 75.4 cycles (88.5 before the port path changes) | bench `test=workload` |
 | starting utilization, `mee` | 52.5% | 52.19% (23,830.0 um2 of cells in 45,663.6 um2 free) on the RTL of r20, on the floorplans of r20 to r22; 53.69% after placement (r22) | r20, r22 |
 | starting utilization, `mee_short` | 56% | 55.92% (23,832.4 um2 of cells in 42,621.6 um2 free) from r22's netlist as it stands before placement, with the base's chains; 58.36% in r07 from the netlist after the base's global placement | r22, r07 |
 | outline, `mee` | about 2:1, long east-west; die at most 64,666 um2 | die 356.4 x 181.44 um (64,665.2 um2), core 352.08 x 177.12 um | r06, r21 |
@@ -48,8 +49,8 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 | SLVT share | at most 35% | 1.63% of 202,550 cells on the routed `mee`, 1.19% of 198,989 on the routed `mee_short` | r08, r09 |
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases (r09) and on the placed databases of the current floorplan (r22, the shortened outline in a trial) | r09, r22 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
-| line and branch coverage | at least 90% | 98.0% of lines, 96.9% of branches on the RTL of r20 | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) with the bench's idle check of the macro enables, which catches mutant 15; 26 of 30 before it | `make ci` on a clean clone of `ed3121d` |
+| line and branch coverage | at least 90% | 98.5% of lines, 97.3% of branches with the port path changes; 98.0% and 96.9% on the RTL of r20 | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 19 of 20 (95%) with the port path changes, whose new text draws a new survivor (mutant 8); 27 of 30 and 19 of 20 on `ed3121d` | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants`; `make ci` on a clean clone of `ed3121d` |
 | equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on the routed databases of `mee` and `mee_short`, and frozen on `mee_short` | r10 sign-off |
 | power on the workload at 909 ps | reported | `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r10 sign-off |
 | IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; `mee_short`: VDD 16.4%, VSS 11.7%; estimates, since the macros' power is the specified figure | r10 sign-off |
@@ -59,13 +60,14 @@ extracted parasitics. Figures before routing are from the flow's own reports, wi
 
 ## Status
 
-The design is **not signed off**. The RTL of r20 (commit `a863504`) is current. Every routed figure comes from the
-RTL of `17080c3`, the floorplan of that time and the flow before r13: the base `mee` routed in run r08 and the
-shortened `mee_short` in run r09, each through four detailed-routing passes that left violations (12,949 and
-62,778), and both run through `signoff run` to **SIGNOFF OPEN** (run r10, `runs/r10_signoff.rst`). The current RTL
-and floorplan are placed, built to the clock tree and routed globally without overflow (run r24,
-`runs/r24_trunk_grt.rst`); one pass of detailed routing on r22's tree was run as a probe (run r23,
-`runs/r23_routing_probe.rst`), and nothing of the current RTL is routed in detail to the end.
+The design is **not signed off**. The RTL of r20 (commit `a863504`) is the one placed and routed globally in r24. The
+RTL in this tree adds the port path changes of the specification's timing repair section and is not yet placed. Every
+routed figure comes from the RTL of `17080c3`, the floorplan of that time and the flow before r13: the base `mee`
+routed in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that left
+violations (12,949 and 62,778), and both run through `signoff run` to **SIGNOFF OPEN** (run r10,
+`runs/r10_signoff.rst`). The RTL of r20 and the current floorplan are placed, built to the clock tree and routed
+globally without overflow (run r24, `runs/r24_trunk_grt.rst`); one pass of detailed routing on r22's tree was run as
+a probe (run r23, `runs/r23_routing_probe.rst`), and nothing of the current RTL is routed in detail to the end.
 
 What is closed:
 
@@ -102,8 +104,9 @@ What is open (also in `signoff/pending`):
   to the end on the current RTL. Counter macros turned by 90 degrees get no pin access (DRT-0073) and stay upright.
 - Timing. After the tree and its repair, r24 leaves -135.2 ps at SS (TNS -78.3 ns) at placement parasitics, and
   the repair on the global routes -154.8 ps (TNS -85.1 ns, from -212.4 ps on those routes' parasitics), worst on the
-  AR port's paths to the key store and counter macros in the request's own cycle. Routed timing of the current RTL
-  is not known.
+  AR port's paths to the key store and counter macros in the request's own cycle. Most failing paths started at an
+  input port. The port path changes (the specification's timing repair section) give each such path a register
+  beside its port or a few gates, and have not yet been placed. Routed timing of the current RTL is not known.
 - Clock tree. The macro clock pins: 22 of 33 are 14.7 to 29.0 ps ahead of the register mean at SS on r24's tree,
   against 30 to 90 ps, because `flow/cts_post.tcl` takes the candidate nearest the wanted lead, which for the 15
   macros at the window's edge often lands short of it. Skew and insertion are not yet read on routed wires.
@@ -118,18 +121,22 @@ What is open (also in `signoff/pending`):
   after placement (57.23%), and the pin comparison with the base's placement passes. It has no clock tree or route,
   and global routing of its placement stopped on the router's limit for the unbuffered clock net (GRT-0228). Its
   feed points in `signoff/mee_short.toml` were written from that floorplan (r23).
-- Four mutants survive the bench, three of the 30 over all modules (27 of 30) and one of the 20 in control. No
-  document gives a rule that they break, and a trace of every output port in every cycle of the twelve runs was
-  identical with and without each of them (on the RTL before r13, where the control survivor was numbered 107):
+- Five mutants survive the bench, four of the 30 over all modules (26 of 30) and one of the 20 in control. For four
+  of them no document gives a rule that they break, and a trace of every output port in every cycle of the twelve
+  runs was identical with and without each of them (on the RTL before r13, where the control survivor was numbered
+  107, and before the port path changes, where mutant 27 was numbered 28). Mutant 8 came with the port path changes
+  and needs a bench run of its own:
 
   | mutant | change | why no output changes |
   | --- | --- | --- |
+  | 8 | a maintenance LOOKUP takes way 3's valid bit inverted | not traced; the walker would miss a record cached in way 3, or take an invalid way 3 whose old tag matches, and no run makes either change an outcome |
   | 16 | dispatch idle held high in `STATUS.IDLE` | every request in dispatch or its replay queue is an accepted, unanswered request of the NoC slave, so the bit is already low |
   | 19 | one match term of pending entry 24, block 0 on lane 1, dropped | blocks 2 to 4 of the same line always leave in a later phase, so block 0 never completes the keystream and the term never changes the outcome |
-  | 28 | reset of `line[0]` in the pending buffer lost | the line address is read only while the entry is live, after commit has written it |
+  | 27 | reset of `line[0]` in the pending buffer lost | the line address is read only while the entry is live, after commit has written it |
   | 108 | tree walker's transfer address taken before the read port settles | every use of the address follows a settled write of it |
 
-  Mutant 0 (the walker's shadow root never retired) is proved equivalent by the mutants check.
+  Mutants 0 (the walker's shadow root never retired), 4 (the reset value of dispatch's replay cause inverted) and 100
+  (a pending entry's keystream flags set at reset) are proved equivalent by the mutants check.
 - The bench's idle check judges only quiet stretches of 400 cycles, which the runs give at their ends, so a macro
   enabled in a short gap in traffic would pass it.
 - The design is one flat level, so no flat-timing script across levels is needed.
