@@ -373,9 +373,9 @@ WAY_META = 0x0300000000
 WAY_SET = 40
 
 
-def way_region(bench, number):
-    """A 4 KB region whose one counter block falls in WAY_SET"""
-    base = WAY_BASE + number * MB + 4 * KB * WAY_SET
+def way_region(bench, number, way_set=WAY_SET):
+    """A 4 KB region whose one counter block falls in way_set"""
+    base = WAY_BASE + number * MB + 4 * KB * way_set
     bench.set_region(number, base, WAY_META + 64 * KB * number, 1)
     bench.initialise(number)
     return base
@@ -936,7 +936,58 @@ def case_page():
     bench.drain()
     bench.check_irq_status()
     bench.check_line(page[second_hot])
+    overflow_in_way_three(bench)
     return bench
+
+
+def overflow_in_way_three(bench):
+    """Page overflows whose page block sits in way 3, which a set reaches only when its other ways are taken"""
+    s = bench.script
+    s.watchdog(100000)
+    target_set = 37
+    page = [line_address(BASE0, target_set, line) for line in range(64)]
+    hot = 17
+    keys = {0: 1, 9: 2, 40: 4, hot: 2}
+
+    # Fill ways 0 to 2 of the set with the blocks of three 4 KB regions, so that the page block takes way 3
+    bench.step("write at minor 127 with the page block in way 3")
+    fillers = [way_region(bench, number, target_set) for number in (1, 2, 3)]
+    bench.check_irq_status()
+    for base in fillers:
+        bench.read(base + 64, 1)
+        bench.drain()
+    for line in keys:
+        bench.write(page[line], keys[line])
+    for count in range(126):
+        bench.write(page[hot], keys[hot])
+    bench.drain()
+    bench.write(page[hot], keys[hot])
+    bench.drain()
+    s.cfg_read(OVERFLOW_PAGE, (page[0] >> 12) & 0xFFFFFFF)
+    bench.check_irq_status()
+    for line in keys:
+        bench.read(page[line], keys[line])
+    bench.drain()
+    bench.check_line(page[hot])
+
+    # Initialise region 0 and the region in way 0, so that the page block is filled into way 0 while way 3 keeps
+    # its old tag, now invalid
+    bench.step("write at minor 127 beside an invalid copy of the page block")
+    bench.initialise(0)
+    bench.initialise(1)
+    bench.check_irq_status()
+    for line in keys:
+        bench.write(page[line], keys[line])
+    for count in range(126):
+        bench.write(page[hot], keys[hot])
+    bench.drain()
+    bench.write(page[hot], keys[hot])
+    bench.drain()
+    bench.check_irq_status()
+    for line in keys:
+        bench.read(page[line], keys[line])
+    bench.drain()
+    bench.check_line(page[0])
 
 
 def case_node():
