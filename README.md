@@ -50,7 +50,7 @@ with placement parasitics.
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases (r09) and on the placed databases of the current floorplan (r22, the shortened outline in a trial) | r09, r22 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.3% of branches with the port path changes; 98.0% and 96.9% on the RTL of r20 | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants` |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 19 of 20 (95%) with the port path changes, whose new text draws a new survivor (mutant 8); 27 of 30 and 19 of 20 on `ed3121d` | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants`; `make ci` on a clean clone of `ed3121d` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) with the port path changes and the page overflows in way 3 of `test=page`; 26 of 30 before those overflows, since the new text of the port path changes drew mutant 8; 27 of 30 and 19 of 20 on `ed3121d` | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants`; `make ci` on a clean clone of `ed3121d` |
 | equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on the routed databases of `mee` and `mee_short`, and frozen on `mee_short` | r10 sign-off |
 | power on the workload at 909 ps | reported | `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r10 sign-off |
 | IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; `mee_short`: VDD 16.4%, VSS 11.7%; estimates, since the macros' power is the specified figure | r10 sign-off |
@@ -121,15 +121,15 @@ What is open (also in `signoff/pending`):
   after placement (57.23%), and the pin comparison with the base's placement passes. It has no clock tree or route,
   and global routing of its placement stopped on the router's limit for the unbuffered clock net (GRT-0228). Its
   feed points in `signoff/mee_short.toml` were written from that floorplan (r23).
-- Five mutants survive the bench, four of the 30 over all modules (26 of 30) and one of the 20 in control. For four
-  of them no document gives a rule that they break, and a trace of every output port in every cycle of the twelve
-  runs was identical with and without each of them (on the RTL before r13, where the control survivor was numbered
-  107, and before the port path changes, where mutant 27 was numbered 28). Mutant 8 came with the port path changes
-  and needs a bench run of its own:
+- Four mutants survive the bench, three of the 30 over all modules (27 of 30) and one of the 20 in control. No
+  document gives a rule that they break, and a trace of every output port in every cycle of the twelve runs was
+  identical with and without each of them (on the RTL before r13, where the control survivor was numbered 107, and
+  before the port path changes, where mutant 27 was numbered 28). Mutant 8, which came with the port path changes
+  (a maintenance LOOKUP takes way 3's valid bit inverted), is caught by `test=page`: the overflowing write of a page
+  whose block sits in way 3 gets SLVERR, because the re-encryption's LOOKUP misses the block.
 
   | mutant | change | why no output changes |
   | --- | --- | --- |
-  | 8 | a maintenance LOOKUP takes way 3's valid bit inverted | not traced; the walker would miss a record cached in way 3, or take an invalid way 3 whose old tag matches, and no run makes either change an outcome |
   | 16 | dispatch idle held high in `STATUS.IDLE` | every request in dispatch or its replay queue is an accepted, unanswered request of the NoC slave, so the bit is already low |
   | 19 | one match term of pending entry 24, block 0 on lane 1, dropped | blocks 2 to 4 of the same line always leave in a later phase, so block 0 never completes the keystream and the term never changes the outcome |
   | 27 | reset of `line[0]` in the pending buffer lost | the line address is read only while the entry is live, after commit has written it |
