@@ -573,7 +573,10 @@ and no macro is enabled while the engine is idle. The engine is idle when every 
 been answered, no control write waits for its response, and the walker has no operation in progress, a region
 initialisation included. The power figures rest on this, because an enabled macro draws its read power whether or not
 its data is used. The testbench counts each macro port's enabled cycles in its model and fails a run in which a count
-moves once the ports have been quiet for 400 cycles.
+moves in any idle cycle, however short the gap in traffic. It counts a write as accepted from its AW or its first W
+beat, whichever comes first. It sees the walker only through the ports, so it takes a region initialisation as running
+from its ``START`` write until a control read shows ``STATUS.INIT_BUSY`` clear or the region ready, and it does not judge
+a core reset or the 4 cycles after it.
 
 Clocks and resets
 -----------------

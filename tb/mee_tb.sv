@@ -269,6 +269,9 @@ module mee_tb;
   end
 
   // Reset state
+  // The ports may stay held off for RESET_MARGIN cycles after a reset is released.
+  localparam int RESET_MARGIN = 4;
+
   longint core_reset_start = 0;
   longint core_release = 16;
   longint ctl_reset_start = 0;
@@ -321,6 +324,9 @@ module mee_tb;
   logic [511:0] old_line = '0;
   logic [511:0] shadow [logic [33:0]];
   longint   last_response = 0;
+  int       aw_accepted = 0;
+  int       w_started = 0;
+  logic     init_running [int];
 
   // NoC master settings
   logic     noc_random_gaps = 1'b0;
@@ -352,6 +358,9 @@ module mee_tb;
     no_d2d.delete();
     reads_done = reads_issued;
     writes_done = writes_issued;
+    aw_accepted = 0;
+    w_started = 0;
+    init_running.delete();
   endfunction
 
   // Latency measurement
@@ -499,6 +508,7 @@ module mee_tb;
     end else begin
       if (noc_awvalid && noc_awready) begin
         b_expect.push_back(aw_current);
+        aw_accepted++;
         last_response = cycle;
         if (trace) $display("cycle %0d: NoC AW %h id %h (command %0d)", cycle, aw_current.addr, aw_current.id,
                             aw_current.index);
@@ -543,6 +553,7 @@ module mee_tb;
       w_beat = 0;
     end else begin
       if (noc_wvalid && noc_wready) begin
+        if (w_beat == 0) w_started++;
         noc_wvalid <= 1'b0;
         if (w_beat == int'(w_queue[0].len)) begin
           void'(w_queue.pop_front());
@@ -942,6 +953,29 @@ module mee_tb;
   logic        cfg_address_done = 1'b0;
   logic        cfg_data_done = 1'b0;
   int          cfg_waited = 0;
+  longint      cfg_cut_until = 0;
+
+  // A write counts from its first handshake until its B. One that a control reset cut off may still be performed
+  // until the reset is over.
+  function automatic logic cfg_write_waiting();
+    return (cfg_active && cfg_request_write && (cfg_address_done || cfg_data_done)) || cycle < cfg_cut_until;
+  endfunction
+
+  // Take a region initialisation as running from its START write until a read shows it over, STATUS.INIT_BUSY clear
+  // or the region's READY set. A START without the region byte names no region, so only STATUS ends it.
+  function automatic void note_control_write(input logic cut);
+    if (cut) cfg_cut_until = ctl_release + RESET_MARGIN;
+    if (cfg_request_addr == 12'h040 && cfg_request_strb[3] && cfg_request_data[31]) begin
+      init_running[cfg_request_strb[0] ? int'(cfg_request_data[2:0]) : 8] = 1'b1;
+    end
+  endfunction
+
+  function automatic void note_control_read();
+    if (cfg_request_addr == 12'h008 && !cfg_rdata[1]) init_running.delete();
+    if (cfg_request_addr[11:8] == 4'h1 && cfg_request_addr[4:0] == 5'h10 && cfg_rdata[9]) begin
+      init_running.delete(int'(cfg_request_addr[7:5]));
+    end
+  endfunction
 
   // A core reset may answer a transfer with SLVERR when the transfer was accepted no later than the last edge
   // at which the port samples core_rst_n low, and answered after the first one.
@@ -960,6 +994,7 @@ module mee_tb;
       cfg_write_cut = cut;
       cfg_write_done = !cut && !cfg_error;
       cfg_write_answered = cycle;
+      if (cut || !cfg_error) note_control_write(cut);
     end
     cfg_awvalid <= 1'b0;
     cfg_wvalid <= 1'b0;
@@ -1027,6 +1062,7 @@ module mee_tb;
             fail($sformatf("cfg read %h: error response carries data %h", cfg_request_addr, cfg_rdata));
           end
           cfg_result = cfg_rdata;
+          if (!cfg_error) note_control_read();
           if (trace) $display("cycle %0d: cfg read %h %h done", cycle, cfg_request_addr, cfg_rdata);
           cfg_finish(1'b0);
         end else if (++cfg_waited > 2000) begin
@@ -1127,67 +1163,64 @@ module mee_tb;
   end
 
   // Macro activity in idle cycles
-  // The engine is taken as idle once every NoC and control request has been answered, memory holds no burst, no
-  // reset is due and all of this has held for IDLE_SETTLE cycles. The settling time covers, with a wide margin, the
-  // work that may go on after the last handshake without moving a port: the 64-cycle tag sweep of a region
-  // initialisation and the pad of its first record. The counts are read at the falling edge, after the models have
-  // counted the rising one.
-  localparam int IDLE_SETTLE = 400;
+  // A cycle is idle when, at both of its edges, no NoC request is accepted and unanswered (a write from its AW or its
+  // first W beat, whichever comes first), no control write is accepted and waiting for its B, and no region
+  // initialisation is running. The counts are read at the falling edge, after the models have counted the rising one.
   localparam int IDLE_HOLD = 200;
   localparam int MACRO_PORTS = 33;
 
-  int     quiet_cycles = 0;
-  int     quiet_longest_access = 0;
-  int     idle_windows = 0;
+  logic   busy_before = 1'b1;
+  logic   idle_reported = 1'b0;
+  int     idle_run = 0;
+  int     idle_stretches = 0;
+  int     short_stretches = 0;
   longint idle_cycles = 0;
   longint activity_seen = 0;
   longint activity_before [$];
-  logic   idle_reported = 1'b0;
 
-  function automatic logic ports_quiet();
-    return !in_core_reset() && !in_ctl_reset() && resets_scheduled == 0 && cycle >= core_release &&
-           cycle >= ctl_release && reads_done == reads_issued && writes_done == writes_issued &&
-           ar_queue.size() == 0 && aw_queue.size() == 0 && w_queue.size() == 0 && !noc_arvalid && !noc_awvalid &&
-           !noc_wvalid && cfg_requests == cfg_completions && !cfg_active && read_bursts.size() == 0 &&
-           write_bursts.size() == 0 && write_data.size() == 0 && responses.size() == 0 && !r_active && !b_active &&
-           d2d_arvalid !== 1'b1 && d2d_awvalid !== 1'b1 && d2d_wvalid !== 1'b1;
+  // Take a core reset as busy until its ports may come out of it, RESET_MARGIN cycles after its release.
+  function automatic logic engine_busy();
+    return (cycle >= core_reset_start && cycle < core_release + RESET_MARGIN) || r_expect.size() != 0 ||
+           b_expect.size() != 0 || w_started > aw_accepted || cfg_write_waiting() || init_running.size() != 0;
   endfunction
 
   always @(negedge clk) begin
     logic accessed;
+    logic busy;
     accessed = mee_macro_activity::total_cycles != activity_seen;
-    quiet_cycles = ports_quiet() ? quiet_cycles + 1 : 0;
-    if (accessed && quiet_cycles > quiet_longest_access) quiet_longest_access = quiet_cycles;
-    if (quiet_cycles == IDLE_SETTLE + 1) begin
-      idle_windows++;
-      idle_reported = 1'b0;
-    end
-    if (quiet_cycles > IDLE_SETTLE) begin
+    busy = engine_busy();
+    if (!busy && !busy_before) begin
+      if (idle_run == 0) idle_reported = 1'b0;
+      idle_run++;
       idle_cycles++;
       if (accessed && !idle_reported) begin
         for (int i = 0; i < mee_macro_activity::port_names.size(); i++) begin
           if (i >= activity_before.size() || mee_macro_activity::enabled_cycles[i] != activity_before[i]) begin
-            fail($sformatf("macro %s enabled in an idle cycle, %0d cycles after the ports last moved",
-                           mee_macro_activity::port_names[i], quiet_cycles));
+            fail($sformatf("macro %s enabled in an idle cycle, %0d cycles into the idle stretch",
+                           mee_macro_activity::port_names[i], idle_run));
           end
         end
         idle_reported = 1'b1;
       end
+    end else if (idle_run > 0) begin
+      idle_stretches++;
+      if (idle_run < 400) short_stretches++;
+      idle_run = 0;
     end
+    busy_before = busy;
     if (accessed) begin
       activity_seen = mee_macro_activity::total_cycles;
       activity_before = mee_macro_activity::enabled_cycles;
     end
   end
 
-  // Hold the engine idle at the end of a run, so that every run checks at least one whole window, and check that
-  // every macro port was counted.
+  // Hold the engine idle at the end of a run, and check that every macro port was counted.
   task automatic check_idle_end();
     longint limit;
     limit = cycle + 20000;
-    while (quiet_cycles < IDLE_SETTLE + IDLE_HOLD && cycle < limit) @(posedge clk);
-    if (quiet_cycles < IDLE_SETTLE + IDLE_HOLD) begin
-      fail($sformatf("ports not quiet for %0d cycles at the end of the run", IDLE_SETTLE + IDLE_HOLD));
+    while (idle_run < IDLE_HOLD && cycle < limit) @(posedge clk);
+    if (idle_run < IDLE_HOLD) begin
+      fail($sformatf("engine not idle for %0d cycles at the end of the run", IDLE_HOLD));
     end
     if (mee_macro_activity::port_names.size() != MACRO_PORTS) begin
       fail($sformatf("%0d macro ports counted, expected %0d", mee_macro_activity::port_names.size(), MACRO_PORTS));
@@ -1198,8 +1231,8 @@ module mee_tb;
                        mee_macro_activity::port_names[i]));
       end
     end
-    $display("idle check: %0d windows, %0d cycles, longest quiet stretch before a macro access %0d cycles",
-             idle_windows, idle_cycles, quiet_longest_access);
+    $display("idle check: %0d idle cycles in %0d stretches, %0d of them shorter than 400 cycles", idle_cycles,
+             idle_stretches + 1, short_stretches);
   endtask
 
   // Script

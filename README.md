@@ -77,9 +77,10 @@ What is closed:
 - The trial netlist's placed bound: -29.5 ps at SS with `scan_en` held low after the placement's repair (r20),
   against -45 ps.
 - Every unit of the plan is written at full size. The top-level bench (twelve runs) passes, with coverage and mutant
-  scores above their bars, and checks that no macro is enabled while the engine is idle. `tests/onehot` checks that a
-  counter-cache lookup hits at most one way, which the one-hot data select relies on, and fails on two patched RTL
-  copies. Both Murphi models pass (`make model`).
+  scores above their bars, and checks that no macro is enabled in any idle cycle (it fails on an RTL copy whose tag
+  macro stays enabled for 31 cycles after the last lookup). `tests/onehot` checks that a counter-cache lookup hits at
+  most one way, which the one-hot data select relies on, and fails on two patched RTL copies. Both Murphi models pass
+  (`make model`).
 - The floorplan gives each counter macro's pin edge a channel of its own, turns the read data toward the band and
   keeps cells off the pins' side of each channel. The flow's global routing of the current RTL ends without overflow
   after 11 passes at the derating of r08 (r24).
@@ -137,8 +138,6 @@ What is open (also in `signoff/pending`):
 
   Mutants 0 (the walker's shadow root never retired), 4 (the reset value of dispatch's replay cause inverted) and 100
   (a pending entry's keystream flags set at reset) are proved equivalent by the mutants check.
-- The bench's idle check judges only quiet stretches of 400 cycles, which the runs give at their ends, so a macro
-  enabled in a short gap in traffic would pass it.
 - The design is one flat level, so no flat-timing script across levels is needed.
 
 ## Sign-off
