@@ -1,14 +1,14 @@
 # Placement bounds for the logic of the west ports, ahead of global placement
 #
-# Global placement put the registers of the R channel (entry 0 drives noc_rdata, entry 1 is its skid) beside the
-# pending buffer at the east edge, 300 um from their west pins: each data bit has one net to its pin and one from
-# the buffer, so wire length does not choose a side. noc_rready then selected every register across the die, the
-# worst path of the placement (run r16). A fence region beside the pins holds these registers, and the logic that
+# Global placement put the registers of the R channel (they drive noc_rdata) beside the pending buffer at the east
+# edge, 300 um from their west pins: each data bit has one net to its pin and one from the buffer, so wire length
+# does not choose a side. noc_rready then selected every register across the die, the worst path of the placement
+# (run r16). A fence region beside the pins holds these registers, and the logic that
 # feeds only them, during global placement. flow/port_bounds_release.tcl removes the region again before the
 # resizer, so that later stages and the written design carry no region.
 #
-# The AR channel starts a counter lookup in the cycle of its handshake, so noc_arvalid steers the macros' enables and
-# address through the dispatch's issue. Placement put that issue logic 150 um east of the pins, near the AES core
+# The AR channel starts a counter lookup in the cycle of its handshake, so noc_arvalid steers the macros' enables
+# through the dispatch's issue. Placement put that issue logic 150 um east of the pins, near the AES core
 # whose queue room it also reads, and each port-to-macro path crossed the die twice (runs r16 and r17c). A second
 # region beside the AR pins holds the logic within eight levels of the AR inputs, so that each such path leaves the
 # port's corner once, on one buffered wire; the other inputs of that logic come from registers, with a whole cycle.
