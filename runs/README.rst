@@ -329,6 +329,17 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - 203,728 after the first pass
      - as r24
      - as r24
+   * - r26
+     - port path changes
+     - flow from synthesis to the clock tree with the new macro clock sources; global routing and the shortened
+       outline started
+     - 0.4 at placement (ideal clocks); -66.2 after the tree's setup repair, -134.1 after its hold repair
+     - -9,087 after the tree
+     - 9.7 at FF, 22.7 at SS, one corner at a time after 2,716 hold buffers
+     - \-
+     - \-
+     - 23,681 at the start of placement (51.86%)
+     - 174,925 at synthesis
 
 Records
 -------
@@ -362,3 +373,5 @@ Records
 - ``r24_trunk_grt.rst``: the own clock trunk and its trials, and the flow's global routing at r08's derating
 - ``r25_route_ports.rst``: r24's detailed routing stopped by swap, r24's failing paths by family (most start at an
   input port), a new choice of the macro clock sources tried on r24's tree, and the CI's checks side by side
+- ``r26_port_paths.rst``: the port path changes and the new macro clock sources through the flow to the clock tree,
+  whose clock report passes at placement parasitics

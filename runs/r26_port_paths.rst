@@ -1,0 +1,74 @@
+Port path changes and the macro clock sources in the flow (r26)
+===============================================================
+
+Run r26 is the flow's own run (``make grt NUM_CORES=8``, from synthesis) of the RTL with the port path changes that
+r25's timing read called for (the specification's timing repair section), with the new choice of macro clock sources
+in ``flow/cts_post.tcl``. Floorplan, placement settings, clock trunk and routing settings are those of r24. The
+shortened outline was started from r26's base placement as well (``make scan-netlist``, then ``make grt
+FLOW_VARIANT=short NUM_CORES=4``).
+
+RTL changes
+-----------
+
+Each failing family of r25 now reaches a register or an enable within a few gates of its port:
+
+- ``ctl_clk_en`` drives one register beside its pin, which gives the control phase to the control registers.
+- The d2d AR and AW registers load only once the last address has gone, so ``d2d_arready`` and ``d2d_awready`` clear
+  only their valid flops.
+- The NoC W, AW, R and B registers load while their own ready is high or while they are empty, so the valid and
+  ready inputs set or clear only valid bits.
+- An AR is accepted whenever a hold register is free, and every macro address is selected by registers; a read
+  still issues in its handshake cycle when nothing waits ahead of it, and ``noc_arvalid`` only enables the macros.
+  ``noc_arready`` comes from NoC slave registers alone.
+- Two register-to-register paths of the counter cache (the maintenance set's valid and dirty bits, the hazard
+  match line) take their selects from registers.
+
+The bench passes with 26 keystream cycles (the ``LATENCY`` register reads 26), 17.11 cycles a line and a loaded
+latency of 75.4 cycles; coverage 98.5% of lines and 97.3% of branches; mutants 27 of 30 and 19 of 20, after a new
+``test=page`` case catches mutant 8, which the changed text drew. Synthesis gives 174,925 cells (176,807 on r20's
+RTL), and the floorplan starts at 51.86% (52.19%). The checks of ``make ci``'s flow part pass on r26's placement:
+check-placed in both modes, the floorplan rule script at floorplan and after placement, and the early sign-off of
+both levels.
+
+Placement and clock tree
+------------------------
+
+Setup at SS, as the flow reports it (``flow/vt_swap.tcl``, then ``repair_timing``; placement parasitics)::
+
+    step                                   r24 (RTL of r20)     r26
+    placement, ideal clocks                    -369.3            -214.2
+    after the threshold swap                   -209.5            -115.6
+    after both repairs                          -56.8               0.4
+    built tree, before repair                  -283.8            -389.8
+    after the swap on the tree                 -157.9            -246.3
+    after setup repair on the tree            -135.2             -66.2 (TNS -6.0 ns, 249 endpoints)
+    after hold repair and legalisation        -135.9            -134.1 (TNS -9.1 ns)
+
+The trunk built 44 trunk buffers and 186 taps, with 215 gate clones and 347 free register groups. The new choice of
+macro clock sources put 22 of 23 macros inside the guarded window after four choices (20, 21, 22, 22). The clock
+report (``scripts/report_clocks.tcl``, placement parasitics) on ``4_1_tree.odb`` passes for the first time::
+
+    run   register skew SS / FF (ps)   insertion latest SS (ps)   macro clock pins ahead at SS (ps)
+    r24   66.7 / 40.4                  441.8                      14.7 to 61.7, 22 of 33 under 30
+    r26   48.3 / 28.6                  428.9                      34.2 to 60.4, none outside 30 to 90
+
+The hold repair, read with both corners loaded as the flow does, inserted 2,716 buffers, stopped with RSZ-0064 at
+the control reset's first stage (-80.6 ps), and took setup from -66.2 ps back to -134.1 ps. Read one corner at a
+time on ``4_cts.odb`` with placement parasitics, hold is 9.7 ps at FF and 22.7 ps at SS, and setup at SS -88.6 ps
+(clock wires at M5's resistance) or -96.2 ps (the platform's default clock wire); the worst paths end at the address
+pins of counter-data macros 4 and 6, counter-tag macros 2 and 3 and the key store, and at clock gate enables. The
+key store's worst path now runs from ``noc_aruser[3]`` through two AO221 gates, so most of its delay is the
+190 ps of buffered wire from the west pins to the macro::
+
+    455.0  931.9 v input external delay
+     18.1  954.0 v input1230/Y (BUFx2_ASAP7_75t_SL)
+     23.3  977.3 v hold75896/Y (BUFx2_ASAP7_75t_L)
+     47.8 1025.1 v _185433_/Y (AO221x2_ASAP7_75t_SL)
+     59.6 1084.7 v _185444_/Y (AO221x2_ASAP7_75t_SL)
+     51.8 1136.5 v place58452/Y (BUFx24_ASAP7_75t_SL)
+     96.5 1233.0 v rebuffer75319/Y (BUFx10_ASAP7_75t_SL)
+     40.5 1273.5 v u_aes_core.u_key_store.u_macro/addr_in[3] (fakeram7_64x256)
+                  -62.9   slack (VIOLATED)
+
+What is left is wire from the ports to macros far from them, and the hold buffers that the flow's mixed-corner
+hold repair puts on setup paths. Neither is fixed here.

@@ -30,22 +30,22 @@ with placement parasitics.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; routed `mee_short`: -721.9 ps at SS, -205.4 ps at FF | r10 sign-off |
-| slack after the clock tree, current RTL | reported (flow's report) | -135.2 ps at SS (TNS -78.3 ns) on the own trunk at placement parasitics, worst at the key store's address, and -154.8 ps (TNS -85.1 ns) after the repair on the global routes; -121.1 ps (TNS -98.2 ns) on the builder's tree in r22; -196.5 ps in r21 before setup repair ahead of the tree and the macros' own leads | r24, r22, r21 |
+| slack after the clock tree, current RTL | reported (flow's report) | with the port path changes: -66.2 ps at SS (TNS -6.0 ns) after the setup repair on the own trunk, -134.1 ps (TNS -9.1 ns) after the flow's hold repair, read with both corners loaded; -88.6 ps at SS alone; at placement with ideal clocks 0.4 ps after both repairs (r26). On the RTL of r20: -135.2 ps (TNS -78.3 ns) after the tree and -154.8 ps after the repair on the global routes (r24) | r26, r24 |
 | placed slack at SS, trial netlist | -45 ps or better (5% of the period), `scan_en` held low | -29.5 ps on the RTL of r20 with the committed flow (138 endpoints, -1.41 ns; hold 10.9 ps); -34.1 ps after the first repair alone; -77.9 ps in r16 before the placement bounds | r20, r16 |
-| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; current RTL after the tree, one corner at a time (placement parasitics): 9.8 ps at FF and 19.9 ps at SS after 2,079 hold buffers on the own trunk (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r10 sign-off, r24, r23 |
-| clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r08, r09, r24, r22 |
-| insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r08, r09, r24, r22 |
-| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan on the own trunk (placement parasitics): 14.7 to 61.7 ps ahead at SS, 22 of 33 under 30 ps, all 33 ahead at FF | r08, r09, r24 |
+| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r10 sign-off, r26, r24, r23 |
+| clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 48.3 and 28.6 with the port path changes (r26), 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r08, r09, r26, r24, r22 |
+| insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r08, r09, r26, r24, r22 |
+| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r08, r09, r26, r24 |
 | global routing | no overflow, at a derating under which detailed routing converges | at the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current RTL and floorplan at r08's derating: no overflow after 11 passes (r24, the flow's own global routing, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r08, r24, r23, r22 |
 | detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 204,126 violations after the first pass on r22's tree at r08's derating (r08's first pass: 153,873), not routed further | r08, r09, r23; r10 sign-off |
 | sustained rate on counter hits | at most 18 cycles a line | 17.11 cycles a line (17.16 before the port path changes) | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 75.4 cycles (88.5 before the port path changes) | bench `test=workload` |
-| starting utilization, `mee` | 52.5% | 52.19% (23,830.0 um2 of cells in 45,663.6 um2 free) on the RTL of r20, on the floorplans of r20 to r22; 53.69% after placement (r22) | r20, r22 |
+| starting utilization, `mee` | 52.5% | 51.86% (23,680.7 um2 of cells in 45,663.6 um2 free) with the port path changes (r26); 52.19% on the RTL of r20, on the floorplans of r20 to r22; 53.69% after placement (r22) | r26, r20, r22 |
 | starting utilization, `mee_short` | 56% | 55.92% (23,832.4 um2 of cells in 42,621.6 um2 free) from r22's netlist as it stands before placement, with the base's chains; 58.36% in r07 from the netlist after the base's global placement | r22, r07 |
 | outline, `mee` | about 2:1, long east-west; die at most 64,666 um2 | die 356.4 x 181.44 um (64,665.2 um2), core 352.08 x 177.12 um | r06, r21 |
 | outline, `mee_short` | north strip of 6.25% of the free area ceded | die 356.4 x 172.8 um (61,585.9 um2), strip 8.64 um | r07 |
-| cells | planned size about 157,000 logic cells (corrected from the first syntheses), at most 315,000 cells | 176,807 cells, 157,359 of them logic cells, at synthesis (r20 and r21, 25,074 flops); 202,550 after the tree in r06 | r20, r21, r06 |
+| cells | planned size about 157,000 logic cells (corrected from the first syntheses), at most 315,000 cells | 174,925 cells at synthesis with the port path changes (r26); 176,807 cells, 157,359 of them logic cells, at synthesis (r20 and r21, 25,074 flops); 202,550 after the tree in r06 | r26, r20, r21, r06 |
 | SLVT share | at most 35% | 1.63% of 202,550 cells on the routed `mee`, 1.19% of 198,989 on the routed `mee_short` | r08, r09 |
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases (r09) and on the placed databases of the current floorplan (r22, the shortened outline in a trial) | r09, r22 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
@@ -60,14 +60,16 @@ with placement parasitics.
 
 ## Status
 
-The design is **not signed off**. The RTL of r20 (commit `a863504`) is the one placed and routed globally in r24. The
-RTL in this tree adds the port path changes of the specification's timing repair section and is not yet placed. Every
+The design is **not signed off**. The current RTL adds the port path changes of the specification's timing repair
+section to the RTL of r20 (commit `a863504`), and is placed and built to the clock tree in run r26
+(`runs/r26_port_paths.rst`). Every
 routed figure comes from the RTL of `17080c3`, the floorplan of that time and the flow before r13: the base `mee`
 routed in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that left
 violations (12,949 and 62,778), and both run through `signoff run` to **SIGNOFF OPEN** (run r10,
 `runs/r10_signoff.rst`). The RTL of r20 and the current floorplan are placed, built to the clock tree and routed
 globally without overflow (run r24, `runs/r24_trunk_grt.rst`); one pass of detailed routing on r22's tree was run as
-a probe (run r23, `runs/r23_routing_probe.rst`), and nothing of the current RTL is routed in detail to the end.
+a probe (run r23, `runs/r23_routing_probe.rst`), and r24's own detailed routing was stopped in its second pass
+(run r25, `runs/r25_route_ports.rst`). Nothing of the current RTL is routed in detail.
 
 What is closed:
 
@@ -84,11 +86,14 @@ What is closed:
 - The floorplan gives each counter macro's pin edge a channel of its own, turns the read data toward the band and
   keeps cells off the pins' side of each channel. The flow's global routing of the current RTL ends without overflow
   after 11 passes at the derating of r08 (r24).
-- The clock tree's top is the project's own trunk (`flow/clock_trunk.tcl`), with the builder making only the leaves.
-  At placement parasitics its register skew is 66.7 ps at SS and 40.4 ps at FF and its latest insertion 441.8 ps at
-  SS, against 91 ps and 450 ps (r24; the builder's own tree of r22 had 95.3 ps and 559.6 ps).
-- Hold after the tree's repair, read one corner at a time at placement parasitics: 9.8 ps at FF and 19.9 ps at SS,
-  with 2,079 hold buffers (r24).
+- The clock tree's top is the project's own trunk (`flow/clock_trunk.tcl`), with the builder making only the leaves,
+  and each macro's clock buffer takes its source among the tree nets that keep the macro pin inside the window. At
+  placement parasitics the clock report passes on r26's tree: register skew 48.3 ps at SS and 28.6 ps at FF, latest
+  insertion 428.9 ps at SS, every macro clock pin 34.2 to 60.4 ps ahead of the register mean at SS, against 91 ps,
+  450 ps and 30 to 90 ps (r26; r24 had 22 of 33 macro pins under 30 ps, the builder's own tree of r22 95.3 ps of
+  skew and 559.6 ps of insertion).
+- Hold after the tree's repair, read one corner at a time at placement parasitics: 9.7 ps at FF and 22.7 ps at SS,
+  with 2,716 hold buffers (r26).
 - The own checks are written and each has been seen to fail on a bad input: the four-state reset check, the floorplan
   rule script (which also fails r21's arrangement now), the Vt mix, the clock report, the pin comparison, the scan
   shift simulation, the one-hot check, and the views' readback (`make check-views-fault`).
@@ -103,21 +108,23 @@ What is open (also in `signoff/pending`):
   both macro rows use 90 to 100% of their east-west tracks at placement. A route must run from its first pass to its
   last in one session, at about 70 min a pass for the first three on eight threads and 47 GB, and none has been run
   to the end on the current RTL. Counter macros turned by 90 degrees get no pin access (DRT-0073) and stay upright.
-- Timing. After the tree and its repair, r24 leaves -135.2 ps at SS (TNS -78.3 ns) at placement parasitics, and
-  the repair on the global routes -154.8 ps (TNS -85.1 ns, from -212.4 ps on those routes' parasitics), worst on the
-  AR port's paths to the key store and counter macros in the request's own cycle. Most failing paths started at an
-  input port. The port path changes (the specification's timing repair section) give each such path a register
-  beside its port or a few gates, and have not yet been placed. Routed timing of the current RTL is not known.
-- Clock tree. The macro clock pins: 22 of 33 are 14.7 to 29.0 ps ahead of the register mean at SS on r24's tree,
-  against 30 to 90 ps, because `flow/cts_post.tcl` takes the candidate nearest the wanted lead, which for the 15
-  macros at the window's edge often lands short of it. Skew and insertion are not yet read on routed wires.
-- Hold on routed wires is not known; the chains stitched by the tree leave 3,001 links between clock nets (r24).
+  r24's own detailed routing (r25) left 203,728 violations after its first pass, which took 1 h 37 min because the
+  router's 47.7 GB filled the machine's memory and 12 to 20 GB more went to swap; it was stopped in its second pass.
+- Timing. On r20's RTL, r24 left -135.2 ps at SS (TNS -78.3 ns) after the tree, and most failing paths started at
+  an input port (r25). With the port path changes, placement meets setup with ideal clocks (0.4 ps), and the setup
+  repair on the tree leaves -66.2 ps (TNS -6.0 ns); the flow's hold repair, read with both corners loaded, then puts
+  buffers on setup paths and ends at -134.1 ps (TNS -9.1 ns), or -88.6 ps at SS read alone (r26). The worst paths
+  are now mostly wire from the west pins to the counter macros and the key store, and clock gate enables. Routed
+  timing of the current RTL is not known.
+- Clock tree. Skew, insertion and macro offsets are not yet read on routed wires.
+- Hold on routed wires is not known.
 - Slew. Global routing repairs slew and capacitance on its routes; r08's 1,885 pins over the limit were not read
   again on the current RTL.
 - Static drop. The grid of r22 reads 3.2% on VDD and 2.3% on VSS in an own estimate on r20's placement (the
   specification's power grid section), against 3%; sign-off has not analysed it. The worst drop is east of the
   north-east register files.
-- The shortened outline was built on the current floorplan only through placement, in a trial on r22's netlist: it
+- The shortened outline was built on the current floorplan only through placement, in a trial on r22's netlist (its
+  flow to global routing from r26's base placement was started in r26): it
   starts at 55.92% from the base's netlist as it stands before placement, the rule script passes at floorplan and
   after placement (57.23%), and the pin comparison with the base's placement passes. It has no clock tree or route,
   and global routing of its placement stopped on the router's limit for the unbuffered clock net (GRT-0228). Its
@@ -156,7 +163,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, in three parts side by side: sign-off of lock, design, bench, coverage and mutants (`SIGNOFF_CORES` threads); the flow through placement of `mee` with its checks and `signoff run --early` on both levels (`NUM_CORES` threads); and the four-state reset check, the floorplan rule script and the one-hot check, each with its fault (39 min 47 s on a clean clone of `ed3121d`, with other runs on the machine) |
+| `make ci` | the test command, in three parts side by side: sign-off of lock, design, bench, coverage and mutants (`SIGNOFF_CORES` threads); the flow through placement of `mee` with its checks and `signoff run --early` on both levels (`NUM_CORES` threads); and the four-state reset check, the floorplan rule script and the one-hot check, each with its fault. The checks after placement run side by side, and the early sign-off of `mee_short` starts after synthesis (r25) |
 | `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short`, or `FLOW_VARIANT=band` or `stagger` for the floorplan trials of r11 (`flow/band.mk`, `flow/stagger.mk`), whose synthesis gives the base's netlist |
 | `make place-timing`, `report-placed` | the placement's own repair branch of `mee` (threshold swap by `flow/vt_swap.tcl`, then `repair_timing`, then a second repair once legal by `flow/repair_again.tcl`; about an hour on six threads in r20), and its timing by unit at SS with `scan_en` held low (`flow/report_placed.tcl`): the trial netlist's placed figure |
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
