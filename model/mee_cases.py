@@ -940,6 +940,17 @@ def case_page():
     return bench
 
 
+def overflow_line(bench, page, keys, hot):
+    """Write every keyed line of a page once, then the hot line up to its minor's overflow"""
+    for line in keys:
+        bench.write(page[line], keys[line])
+    for count in range(126):
+        bench.write(page[hot], keys[hot])
+    bench.drain()
+    bench.write(page[hot], keys[hot])
+    bench.drain()
+
+
 def overflow_in_way_three(bench):
     """Page overflows whose page block sits in way 3, which a set reaches only when its other ways are taken"""
     s = bench.script
@@ -956,13 +967,7 @@ def overflow_in_way_three(bench):
     for base in fillers:
         bench.read(base + 64, 1)
         bench.drain()
-    for line in keys:
-        bench.write(page[line], keys[line])
-    for count in range(126):
-        bench.write(page[hot], keys[hot])
-    bench.drain()
-    bench.write(page[hot], keys[hot])
-    bench.drain()
+    overflow_line(bench, page, keys, hot)
     s.cfg_read(OVERFLOW_PAGE, (page[0] >> 12) & 0xFFFFFFF)
     bench.check_irq_status()
     for line in keys:
@@ -976,13 +981,7 @@ def overflow_in_way_three(bench):
     bench.initialise(0)
     bench.initialise(1)
     bench.check_irq_status()
-    for line in keys:
-        bench.write(page[line], keys[line])
-    for count in range(126):
-        bench.write(page[hot], keys[hot])
-    bench.drain()
-    bench.write(page[hot], keys[hot])
-    bench.drain()
+    overflow_line(bench, page, keys, hot)
     bench.check_irq_status()
     for line in keys:
         bench.read(page[line], keys[line])
