@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_
 
 .PHONY: fourstate fourstate-fault all synth floorplan place cts grt route finish eco scan-netlist short place-timing power-sources \
   signoff views check-views check-views-fault picture congestion-map drop-map hotspots cut-demand rotated-macro-trial \
-  report-placed check-placed check-placed-func check-placed-shift check-floorplan check-floorplan-fault early early-mee \
+  report-placed check-placed check-placed-func check-placed-shift check-reorder check-floorplan check-floorplan-fault early early-mee \
   early-short ci ci-signoff ci-flow ci-checks onehot onehot-fault \
   model clean-flow
 
@@ -122,6 +122,11 @@ power-sources: floorplan
 # Checks on the placed design
 check-placed: check-placed-func check-placed-shift
 
+# The clock tree stage's scan reorder must move no functional load (flow/scan_reorder.tcl)
+check-reorder: place
+	MEE_CHECK_DB=$(RESULTS)/3_place.odb MEE_SCAN_CHAINS=$(shell sed -n 's/^export MEE_SCAN_CHAINS = //p' flow/floorplan.mk) \
+	  MEE_ROOT=$(ROOT) $(OPENROAD) scripts/check_reorder.tcl
+
 check-placed-func check-placed-shift: check-placed-%: place
 	MEE_CHECK_DB=$(RESULTS)/3_place.odb MEE_FLOW_HOME=$(FLOW_HOME) MEE_MODE=$* $(OPENROAD) flow/check_placed.tcl
 
@@ -178,7 +183,7 @@ ci-signoff:
 	signoff run signoff/mee.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mee.ci
 
 ci-flow:
-	$(MAKE) --no-print-directory -j5 check-placed check-floorplan early
+	$(MAKE) --no-print-directory -j6 check-placed check-floorplan check-reorder early
 
 ci-checks:
 	$(MAKE) --no-print-directory -j1 fourstate-fault fourstate check-floorplan-fault onehot onehot-fault

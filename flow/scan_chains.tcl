@@ -53,29 +53,42 @@ proc scan_chains {chain_count} {
     if {$out_term eq "NULL" || [$out_term getNet] eq "NULL"} {
       error "chains: scan_out\[$chain\] is missing or unconnected"
     }
+    # Walk back from the port while each net carries the scan path alone. The tail pin is where the path leaves
+    # nets that also reach functional loads, so that moving it to a new last flop moves no functional load.
     set out_net [$out_term getNet]
-    set tail_pin NULL
-    while {$tail_pin eq "NULL"} {
-      set driver NULL
-      foreach pin [$out_net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver $pin
+    set driver NULL
+    foreach pin [$out_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "chains: scan_out\[$chain\] has no driver"
+    }
+    set source [scan_source [[$driver getInst] findITerm A]]
+    if {[lindex $source 0] ne "flop"} {
+      error "chains: scan_out\[$chain\] does not trace back to a scan flop"
+    }
+    set last_flop [lindex $source 1]
+    set tail_pin [[$driver getInst] findITerm A]
+    while {1} {
+      set net [$tail_pin getNet]
+      set loads 0
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+          incr loads
         }
       }
-      if {$driver eq "NULL"} {
-        error "chains: scan_out\[$chain\] has no driver"
+      set feeder NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set feeder [$pin getInst]
+        }
       }
-      set input [[$driver getInst] findITerm A]
-      set source [scan_source $input]
-      if {[lindex $source 0] ne "flop"} {
-        error "chains: scan_out\[$chain\] does not trace back to a scan flop"
+      if {$loads > 1 || [llength [$net getBTerms]] > 0 || [$feeder getName] eq [$last_flop getName]} {
+        break
       }
-      set last_flop [lindex $source 1]
-      if {[[$input getNet] getName] eq [[[$last_flop findITerm QN] getNet] getName]} {
-        set tail_pin $input
-      } else {
-        set out_net [$input getNet]
-      }
+      set tail_pin [$feeder findITerm A]
     }
 
     # Walk the chain from the net of its scan_in port

@@ -72,3 +72,19 @@ key store's worst path now runs from ``noc_aruser[3]`` through two AO221 gates, 
 
 What is left is wire from the ports to macros far from them, and the hold buffers that the flow's mixed-corner
 hold repair puts on setup paths. Neither is fixed here.
+
+Hold repair at the fast corner alone
+------------------------------------
+
+A trial on a copy of r26's ``4_1_tree.odb`` asked whether the hold repair should run with the fast corner alone,
+as the ECO does, since with both corners loaded it stopped at the control reset. Step one ran the tree stage's swap
+and setup repair with both corners (-64.5 ps, TNS -2.5 ns, against the flow's -66.2 ps), step two the hold repair
+in a session of the fast corner alone (``CORNERS=fast``), which found 1,546 endpoints short by up to 92.9 ps and
+inserted 1,554 buffers. Read one corner at a time afterwards::
+
+    hold repair            buffers   hold FF (ps)   hold SS (ps)   setup SS (ps)
+    both corners (flow)      2,716        9.7           22.7          -88.6
+    fast corner alone        1,554        5.2           21.7         -149.6
+
+With the slow corner out of the session, the repair no longer sees the setup slack that its buffers take, and put
+them on setup paths. The flow keeps both corners for its hold repair.

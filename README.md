@@ -163,7 +163,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, in three parts side by side: sign-off of lock, design, bench, coverage and mutants (`SIGNOFF_CORES` threads); the flow through placement of `mee` with its checks and `signoff run --early` on both levels (`NUM_CORES` threads); and the four-state reset check, the floorplan rule script and the one-hot check, each with its fault. The checks after placement run side by side, and the early sign-off of `mee_short` starts after synthesis (r25) |
+| `make ci` | the test command, in three parts side by side: sign-off of lock, design, bench, coverage and mutants (`SIGNOFF_CORES` threads); the flow through placement of `mee` with its checks and `signoff run --early` on both levels (`NUM_CORES` threads); and the four-state reset check, the floorplan rule script and the one-hot check, each with its fault. The checks after placement, the scan reorder check among them, run side by side, and the early sign-off of `mee_short` starts after synthesis (r25, r26) |
 | `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short`, or `FLOW_VARIANT=band` or `stagger` for the floorplan trials of r11 (`flow/band.mk`, `flow/stagger.mk`), whose synthesis gives the base's netlist |
 | `make place-timing`, `report-placed` | the placement's own repair branch of `mee` (threshold swap by `flow/vt_swap.tcl`, then `repair_timing`, then a second repair once legal by `flow/repair_again.tcl`; about an hour on six threads in r20), and its timing by unit at SS with `scan_en` held low (`flow/report_placed.tcl`): the trial netlist's placed figure |
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
@@ -176,6 +176,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make cut-demand` | the nets across vertical cuts of the placed base by class (`scripts/cut_demand.tcl`), and the east-west tracks used across them from the congestion table of `make congestion-map` with the same `PICTURE_STAGE` (`scripts/cut_capacity.py`) |
 | `make rotated-macro-trial` | the pin-access test of rotated counter macros in a small design of its own (`flow/trials/rotated_macro`, run r23) |
 | `make onehot`, `onehot-fault` | the counter cache's one-hot way check on the bench's twelve runs, and its two faults |
+| `make check-reorder` | the clock tree stage's scan reorder run on the placed `mee`, failing when any functional pin changes its source (`scripts/check_reorder.tcl`, run r26) |
 | `make check-clocks`, `check-vt-mix`, `check-utilization`, `compare-pins`, `scan-sim` | the own checks on both levels, each with a `-fault` target that must fail |
 | `make model` | the two Murphi models (outside CI) |
 
