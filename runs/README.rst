@@ -331,12 +331,13 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - as r24
    * - r26
      - port path changes
-     - flow from synthesis to the clock tree with the new macro clock sources; global routing and the shortened
-       outline started
-     - 0.4 at placement (ideal clocks); -66.2 after the tree's setup repair, -134.1 after its hold repair
-     - -9,087 after the tree
+     - flow from synthesis to global routing with the new macro clock sources; the shortened outline from its
+       placement; the scan reorder's fault found
+     - 0.4 at placement (ideal clocks); -66.2 after the tree's setup repair, -134.1 after its hold repair; -109.8 after
+       the repair on the global routes
+     - -9,087 after the tree; -97,156 on the global routes
      - 9.7 at FF, 22.7 at SS, one corner at a time after 2,716 hold buffers
-     - \-
+     - 0 after 11 passes
      - \-
      - 23,681 at the start of placement (51.86%)
      - 174,925 at synthesis
@@ -374,4 +375,5 @@ Records
 - ``r25_route_ports.rst``: r24's detailed routing stopped by swap, r24's failing paths by family (most start at an
   input port), a new choice of the macro clock sources tried on r24's tree, and the CI's checks side by side
 - ``r26_port_paths.rst``: the port path changes and the new macro clock sources through the flow to the clock tree,
-  whose clock report passes at placement parasitics
+  whose clock report passes at placement parasitics, global routing, the shortened outline, and the scan reorder's
+  fault and its check

@@ -71,7 +71,49 @@ key store's worst path now runs from ``noc_aruser[3]`` through two AO221 gates, 
                   -62.9   slack (VIOLATED)
 
 What is left is wire from the ports to macros far from them, and the hold buffers that the flow's mixed-corner
-hold repair puts on setup paths. Neither is fixed here.
+hold repair puts on setup paths. Neither is fixed here. The worst clock gate enables are those of the pending
+buffer's write MAC registers (``wf_mac``, 22 registers a gate).
+
+Global routing
+--------------
+
+The flow's global routing ended without overflow after 11 passes (16 min 23 s), with 2,749,446 um of wire
+(r24: 2,790,054 um)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1352390        788542           58.31%             0 /  0 /  0
+    M4             1435784        844800           58.84%             0 /  0 /  0
+    M6             1650155        939725           56.95%             0 /  0 /  0
+    Total          9670975       4085875           42.25%             0 /  0 /  0
+
+The repair on the global routes fixed 102 slew violations with 187 buffers, and took setup on those routes'
+parasitics from -172.1 ps (TNS -187.5 ns, 4,435 endpoints; r24 -212.4 ps and -376.9 ns) to -109.8 ps (TNS -97.2 ns,
+3,398 endpoints; r24 -154.8 ps and -85.1 ns), worst at the clock gates of ``wf_mac``. Its hold repair, with both
+corners loaded, inserted 15 buffers and stopped with RSZ-0064 at the control reset's first stage, as in r24. The
+stage took 1 h 49 min on 8 threads with a peak of 6.3 GB, the whole run 3 h 10 min.
+
+A fault in the scan reorder
+---------------------------
+
+The shortened outline's tree stage reported -723.9 ps before its repair, at ``cfg_rdata[8]``, whose output inverter
+was driven from ``u_pending_buffer.line[2][22]`` after the tree and from ``cfg_rdata[8]``'s own register before it.
+``flow/scan_reorder.tcl`` joins each chain's new last flop to the chain's tail pin, which ``flow/scan_chains.tcl``
+took as the first pin on the way back from ``scan_out`` that sat on the last flop's net. Where the placement's buffers
+on that net also fed logic, that pin was a shared buffer's input, and the reorder moved the logic with it. The new
+tail is the pin where the scan path leaves the nets that reach functional loads.
+
+The new ``scripts/check_reorder.tcl`` (``make check-reorder``, in ``make ci``'s flow part) traces the source of
+every functional input pin and output port through buffers, runs the reorder and traces again. On r26's
+placements::
+
+    placement          old tail                        new tail
+    mee                FAIL, 4 functional pins moved   PASS
+    mee_short          FAIL, 13 functional pins moved  PASS
+
+for example ``_185594_/A was driven from u_aes_core.candidate_aes_key[531]$_DFF_P_/QN, now from
+d2d_araddr[6]$_SDFFE_PN0P_/QN``. The reorder came in with r21, so the tree and global-routing databases of r21 to r26
+each had a few wrong connections; the timing figures of those runs stand as estimates of the design's timing, and
+none of those databases was routed in detail or signed off. The tree stage was run again with the fix (r27).
 
 Hold repair at the fast corner alone
 ------------------------------------

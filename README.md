@@ -30,13 +30,13 @@ with placement parasitics.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; routed `mee_short`: -721.9 ps at SS, -205.4 ps at FF | r10 sign-off |
-| slack after the clock tree, current RTL | reported (flow's report) | with the port path changes: -66.2 ps at SS (TNS -6.0 ns) after the setup repair on the own trunk, -134.1 ps (TNS -9.1 ns) after the flow's hold repair, read with both corners loaded; -88.6 ps at SS alone; at placement with ideal clocks 0.4 ps after both repairs (r26). On the RTL of r20: -135.2 ps (TNS -78.3 ns) after the tree and -154.8 ps after the repair on the global routes (r24) | r26, r24 |
+| slack after the clock tree, current RTL | reported (flow's report) | with the port path changes: -66.2 ps at SS (TNS -6.0 ns) after the setup repair on the own trunk, -134.1 ps (TNS -9.1 ns) after the flow's hold repair, read with both corners loaded; -88.6 ps at SS alone; at placement with ideal clocks 0.4 ps after both repairs (r26). -109.8 ps (TNS -97.2 ns) after the repair on the global routes, from -172.1 ps (r26). On the RTL of r20: -135.2 ps (TNS -78.3 ns) after the tree and -154.8 ps after the repair on the global routes (r24). The tree and global-routing databases of r21 to r26 had 4 functional pins moved by the scan reorder's fault (fixed, r26) | r26, r24 |
 | placed slack at SS, trial netlist | -45 ps or better (5% of the period), `scan_en` held low | -29.5 ps on the RTL of r20 with the committed flow (138 endpoints, -1.41 ns; hold 10.9 ps); -34.1 ps after the first repair alone; -77.9 ps in r16 before the placement bounds | r20, r16 |
 | hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r10 sign-off, r26, r24, r23 |
 | clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 48.3 and 28.6 with the port path changes (r26), 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r08, r09, r26, r24, r22 |
 | insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r08, r09, r26, r24, r22 |
 | macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r08, r09, r26, r24 |
-| global routing | no overflow, at a derating under which detailed routing converges | at the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current RTL and floorplan at r08's derating: no overflow after 11 passes (r24, the flow's own global routing, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r08, r24, r23, r22 |
+| global routing | no overflow, at a derating under which detailed routing converges | at the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current floorplan at r08's derating: no overflow after 11 passes with the port path changes (r26, 2,749,446 um), and on r20's RTL (r24, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r08, r26, r24, r23, r22 |
 | detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 204,126 violations after the first pass on r22's tree at r08's derating (r08's first pass: 153,873), not routed further | r08, r09, r23; r10 sign-off |
 | sustained rate on counter hits | at most 18 cycles a line | 17.11 cycles a line (17.16 before the port path changes) | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
@@ -114,8 +114,13 @@ What is open (also in `signoff/pending`):
   an input port (r25). With the port path changes, placement meets setup with ideal clocks (0.4 ps), and the setup
   repair on the tree leaves -66.2 ps (TNS -6.0 ns); the flow's hold repair, read with both corners loaded, then puts
   buffers on setup paths and ends at -134.1 ps (TNS -9.1 ns), or -88.6 ps at SS read alone (r26). The worst paths
-  are now mostly wire from the west pins to the counter macros and the key store, and clock gate enables. Routed
-  timing of the current RTL is not known.
+  are now mostly wire from the west pins to the counter macros and the key store, and the clock gates of the
+  pending buffer's write MAC registers. The repair on the global routes leaves -109.8 ps (TNS -97.2 ns), against
+  -154.8 ps on r20's RTL. Routed timing of the current RTL is not known.
+- The scan reorder of the tree stage moved 4 functional pins of the base (13 of the shortened outline) onto other
+  flops from r21 to r26, where a placement buffer on a chain's last flop also fed logic. It is fixed, and
+  `make check-reorder` in CI fails on the old behaviour (r26). Every tree and global-routing database before the
+  fix carries those wrong connections; the tree stage was started again with the fix (r27).
 - Clock tree. Skew, insertion and macro offsets are not yet read on routed wires.
 - Hold on routed wires is not known.
 - Slew. Global routing repairs slew and capacitance on its routes; r08's 1,885 pins over the limit were not read
