@@ -12,10 +12,10 @@ macros, and has a second outline, `mee_short`, for the change order that cedes a
 *`mee` after detailed routing (run r08, on the RTL of `17080c3` and the floorplan of that time), drawn without its
 supply wires: macros outlined and named, cells coloured by the unit in their name (most cells of the flat netlist
 carry none and are grey). The routing still holds 12,949 violations of the router's rules. The pictures are made by
-`make picture` (`scripts/layout_picture.py`). The current floorplan is not routed; its placement is
-`doc/images/mee_base_3_place.png` (run r22) and its global-routing map by layer after the own clock trunk
-`doc/images/mee_base_4_cts_congestion.png` (r24, at the derating of `flow/route_pre.tcl`, no overflow after 10 passes,
-`make congestion-map`). The routed `mee_short` is
+`make picture` (`scripts/layout_picture.py`). The current RTL is not routed. Its placement with the clock tree is
+`doc/images/mee_base_4_cts.png` (run r26), the placement of r22 is `doc/images/mee_base_3_place.png`, and the
+global-routing map by layer after the own clock trunk is `doc/images/mee_base_4_cts_congestion.png` (r24, at the
+derating of `flow/route_pre.tcl`, no overflow after 10 passes, `make congestion-map`). The routed `mee_short` is
 `doc/images/mee_short_6_final.png` (run r09).*
 
 ## Targets and results
