@@ -92,6 +92,27 @@ parasitics from -172.1 ps (TNS -187.5 ns, 4,435 endpoints; r24 -212.4 ps and -37
 corners loaded, inserted 15 buffers and stopped with RSZ-0064 at the control reset's first stage, as in r24. The
 stage took 1 h 49 min on 8 threads with a peak of 6.3 GB, the whole run 3 h 10 min.
 
+Shortened outline
+-----------------
+
+The shortened outline took r26's base netlist as it stood before placement, with the chains of the base's placement
+(``make scan-netlist``), and ran to global routing on four threads. The rule script passes for the shortened
+outline at floorplan (55.56%, ``MEE_OUTLINE=short``) and after placement (56.44%), and the pin comparison of the two
+placed databases passes (west 438, east 426, south 38 and north 106 pins unchanged but for the north edge's 8.64 um).
+Placement met setup with ideal clocks (0.9 ps). The clock report on its tree passes skew (44.2 ps at SS, 26.0 ps at
+FF) and insertion (420.8 ps latest at SS), and fails on pending-data macros 5, 6 and 7, 24.5 to 28.5 ps ahead of the
+register mean against 30 ps. Global routing ended without overflow after 13 passes (20 min, 2,706,480 um)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1252236        746715           59.63%             0 /  0 /  0
+    M4             1344316        765449           56.94%             0 /  0 /  0
+    M6             1571377        842919           53.64%             0 /  0 /  0
+    Total          9107708       3993480           43.85%             0 /  0 /  0
+
+r08's floorplan had kept 544 overflowing edges after 30 passes on this outline. Its timing after the tree (-723.9 ps
+before repair, -420.4 ps after, at ``cfg_rdata[8]``) came from the fault below, so the run was stopped in its repair
+on the global routes.
+
 A fault in the scan reorder
 ---------------------------
 

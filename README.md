@@ -42,7 +42,7 @@ with placement parasitics.
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 75.4 cycles (88.5 before the port path changes) | bench `test=workload` |
 | starting utilization, `mee` | 52.5% | 51.86% (23,680.7 um2 of cells in 45,663.6 um2 free) with the port path changes (r26); 52.19% on the RTL of r20, on the floorplans of r20 to r22; 53.69% after placement (r22) | r26, r20, r22 |
-| starting utilization, `mee_short` | 56% | 55.92% (23,832.4 um2 of cells in 42,621.6 um2 free) from r22's netlist as it stands before placement, with the base's chains; 58.36% in r07 from the netlist after the base's global placement | r22, r07 |
+| starting utilization, `mee_short` | 56% | 55.56% (23,682.5 um2 of cells in 42,621.6 um2 free) from the netlist of r26 before the base's placement; 55.92% (23,832.4 um2 of cells in 42,621.6 um2 free) from r22's netlist as it stands before placement, with the base's chains; 58.36% in r07 from the netlist after the base's global placement | r26, r22, r07 |
 | outline, `mee` | about 2:1, long east-west; die at most 64,666 um2 | die 356.4 x 181.44 um (64,665.2 um2), core 352.08 x 177.12 um | r06, r21 |
 | outline, `mee_short` | north strip of 6.25% of the free area ceded | die 356.4 x 172.8 um (61,585.9 um2), strip 8.64 um | r07 |
 | cells | planned size about 157,000 logic cells (corrected from the first syntheses), at most 315,000 cells | 174,925 cells at synthesis with the port path changes (r26); 176,807 cells, 157,359 of them logic cells, at synthesis (r20 and r21, 25,074 flops); 202,550 after the tree in r06 | r26, r20, r21, r06 |
@@ -128,12 +128,13 @@ What is open (also in `signoff/pending`):
 - Static drop. The grid of r22 reads 3.2% on VDD and 2.3% on VSS in an own estimate on r20's placement (the
   specification's power grid section), against 3%; sign-off has not analysed it. The worst drop is east of the
   north-east register files.
-- The shortened outline was built on the current floorplan only through placement, in a trial on r22's netlist (its
-  flow to global routing from r26's base placement was started in r26): it
-  starts at 55.92% from the base's netlist as it stands before placement, the rule script passes at floorplan and
-  after placement (57.23%), and the pin comparison with the base's placement passes. It has no clock tree or route,
-  and global routing of its placement stopped on the router's limit for the unbuffered clock net (GRT-0228). Its
-  feed points in `signoff/mee_short.toml` were written from that floorplan (r23).
+- The shortened outline was built from r26's base placement through global routing: it starts at 55.56% (the rule
+  script passes for its outline), the pin comparison with the base's placement passes, its tree's clock report
+  fails on three pending-buffer macros 24.5 to 28.5 ps ahead (skew 44.2 ps at SS, latest insertion 420.8 ps), and
+  global routing ends without overflow after 13 passes (2,706,480 um), where r08's kept 544 overflowing edges. Its
+  timing after the tree carries the scan reorder's fault, and the run was stopped in its repair on the global routes.
+  It has no detailed route (r26). Its feed points in `signoff/mee_short.toml` were written from r22's trial floorplan
+  (r23).
 - Four mutants survive the bench, three of the 30 over all modules (27 of 30) and one of the 20 in control. No
   document gives a rule that they break, and a trace of every output port in every cycle of the twelve runs was
   identical with and without each of them (on the RTL before r13, where the control survivor was numbered 107, and
