@@ -341,6 +341,16 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - 23,681 at the start of placement (51.86%)
      - 174,925 at synthesis
+   * - r27
+     - as r26
+     - the tree stage again with the scan reorder's fix
+     - as r26 (-134.1 after the tree)
+     - as r26
+     - as r26
+     - \-
+     - \-
+     - as r26
+     - as r26
 
 Records
 -------

@@ -136,6 +136,12 @@ d2d_araddr[6]$_SDFFE_PN0P_/QN``. The reorder came in with r21, so the tree and g
 each had a few wrong connections; the timing figures of those runs stand as estimates of the design's timing, and
 none of those databases was routed in detail or signed off. The tree stage was run again with the fix (r27).
 
+r27 ran the tree stage again with the fix (``make cts NUM_CORES=6``; the placement ran again too, because the
+worktree's sources were newer than its results, and came out the same). Its figures equal r26's to the
+picosecond (setup -66.2 ps after the setup repair, 2,716 hold buffers, -134.1 ps after the hold repair), so the moved
+pins lay on no critical path, and the three pins named above are driven from ``candidate_aes_key[531]`` again, where
+r26 had them on ``candidate_aes_key[150]``. Global routing of r27 was not run.
+
 Hold repair at the fast corner alone
 ------------------------------------
 

@@ -120,7 +120,7 @@ What is open (also in `signoff/pending`):
 - The scan reorder of the tree stage moved 4 functional pins of the base (13 of the shortened outline) onto other
   flops from r21 to r26, where a placement buffer on a chain's last flop also fed logic. It is fixed, and
   `make check-reorder` in CI fails on the old behaviour (r26). Every tree and global-routing database before the
-  fix carries those wrong connections; the tree stage was started again with the fix (r27).
+  fix carries those wrong connections; the tree stage ran again with the fix and gave the same timing (r27).
 - Clock tree. Skew, insertion and macro offsets are not yet read on routed wires.
 - Hold on routed wires is not known.
 - Slew. Global routing repairs slew and capacitance on its routes; r08's 1,885 pins over the limit were not read
