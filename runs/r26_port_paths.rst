@@ -142,6 +142,11 @@ picosecond (setup -66.2 ps after the setup repair, 2,716 hold buffers, -134.1 ps
 pins lay on no critical path, and the three pins named above are driven from ``candidate_aes_key[531]`` again, where
 r26 had them on ``candidate_aes_key[150]``. Global routing of r27 was not run.
 
+The shortened outline's tree stage ran again with the fix as well (``make cts FLOW_VARIANT=short NUM_CORES=8``):
+-258.2 ps before repair (r26's -723.9 ps came from the fault), -125.5 ps (TNS -39.4 ns, 804 endpoints) after the
+setup repair, worst at a clock gate enable, and -127.5 ps (TNS -41.9 ns) after 2,288 hold buffers, read with both
+corners loaded. Its global routing was not run again.
+
 Hold repair at the fast corner alone
 ------------------------------------
 

@@ -132,8 +132,8 @@ What is open (also in `signoff/pending`):
   script passes for its outline), the pin comparison with the base's placement passes, its tree's clock report
   fails on three pending-buffer macros 24.5 to 28.5 ps ahead (skew 44.2 ps at SS, latest insertion 420.8 ps), and
   global routing ends without overflow after 13 passes (2,706,480 um), where r08's kept 544 overflowing edges. Its
-  timing after the tree carries the scan reorder's fault, and the run was stopped in its repair on the global routes.
-  It has no detailed route (r26). Its feed points in `signoff/mee_short.toml` were written from r22's trial floorplan
+  timing after r26's tree carried the scan reorder's fault; with the fix, setup after the tree's repair is -127.5 ps
+  (TNS -41.9 ns, r27). It has no detailed route. Its feed points in `signoff/mee_short.toml` were written from r22's trial floorplan
   (r23).
 - Four mutants survive the bench, three of the 30 over all modules (27 of 30) and one of the 20 in control. No
   document gives a rule that they break, and a trace of every output port in every cycle of the twelve runs was
