@@ -49,7 +49,7 @@ PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/port_bounds.tcl flow/por
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/clock_gate_split.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/scan_chains.tcl flow/scan_reorder.tcl \
   flow/vt_swap.tcl flow/repair_again.tcl
 GRT_INPUTS := flow/grt.mk flow/route_pre.tcl
-ROUTE_INPUTS := flow/route.mk flow/route_snapshots.tcl flow/route_continue.tcl
+ROUTE_INPUTS := flow/route.mk flow/route_snapshots.tcl flow/route_continue.tcl flow/route_strip.py flow/route_strip.tcl
 
 # The short variant copies its netlist in synthesis. A stand-in for the canonical RTLIL, as old as that netlist,
 # keeps ORFS from copying it again at every stage.
@@ -93,6 +93,7 @@ route: grt
 MEE_ROUTE_CONTINUE_END ?= 6
 route-continue: grt
 	$(STAMP) continue $(RESULTS) route $(ROUTE_INPUTS)
+	RESULTS_DIR=$(ROOT)/$(RESULTS) openroad -python -no_init -no_splash flow/route_strip.py
 	RESULTS_DIR=$(ROOT)/$(RESULTS) REPORTS_DIR=$(ROOT)/$(BUILD)/reports/asap7/mee/$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
 	  MEE_ROUTE_CONTINUE_END=$(MEE_ROUTE_CONTINUE_END) $(OPENROAD) flow/route_continue.tcl
 	$(ORFS) route
@@ -277,7 +278,7 @@ hotspots:
 # Timing ECO on the routed base, as a variant of its own that the final report and the GDS are made from
 include flow/eco.mk
 ECO_RESULTS := $(BUILD)/results/asap7/mee/eco
-ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_route.tcl $(foreach stage,synth floorplan place cts grt route finish,$(BASE_RESULTS)/stamp.$(stage))
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/route_strip.py flow/route_strip.tcl $(foreach stage,synth floorplan place cts grt route finish,$(BASE_RESULTS)/stamp.$(stage))
 ORFS_ECO := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
@@ -289,6 +290,8 @@ eco:
 	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc && \
 	  MEE_ECO_SPEF=$(ROOT)/$(BASE_RESULTS)/6_final.spef $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=fast \
 	    RUN_LOG_NAME_STEM=5_eco && \
+	  RESULTS_DIR=$(ROOT)/$(ECO_RESULTS) MEE_STRIP_DB=$(ROOT)/$(ECO_RESULTS)/5_eco_grt.odb \
+	    MEE_STRIP_LIST=$(ROOT)/$(ECO_RESULTS)/5_eco_strip.txt openroad -python -no_init -no_splash flow/route_strip.py && \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route && \
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(ORFS_ECO) do-6_report do-gds && \

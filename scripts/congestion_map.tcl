@@ -14,6 +14,22 @@ set iterations 30
 if {[info exists ::env(MEE_CONGESTION_ITERATIONS)] && $::env(MEE_CONGESTION_ITERATIONS) ne ""} {
   set iterations $::env(MEE_CONGESTION_ITERATIONS)
 }
+# A probe may derate more than the flow does (MEE_CONGESTION_DERATING, pairs of layer range and fraction), to judge a
+# floorplan or placement at the capacity that detailed routing can hold
+set derating_pairs {}
+if {[info exists ::env(MEE_CONGESTION_DERATING)] && $::env(MEE_CONGESTION_DERATING) ne ""} {
+  set derating_pairs $::env(MEE_CONGESTION_DERATING)
+  if {[llength $derating_pairs] % 2 != 0} {
+    puts "congestion_map: MEE_CONGESTION_DERATING needs pairs of layers and fractions: $derating_pairs"
+    exit 1
+  }
+  foreach {layers fraction} $derating_pairs {
+    if {![string is double -strict $fraction] || $fraction < 0 || $fraction >= 1} {
+      puts "congestion_map: derating $fraction of $layers is not a fraction below 1"
+      exit 1
+    }
+  }
+}
 set reroute [expr {[info exists ::env(MEE_CONGESTION_ROUTE)] && $::env(MEE_CONGESTION_ROUTE) eq "1"}]
 read_db $::env(MEE_DB)
 set block [ord::get_db_block]
@@ -28,11 +44,18 @@ if {$block eq "NULL"} {
 if {$reroute || [$block getGCellGrid] eq "NULL"} {
   set_routing_layers -signal M2-M7
   source [file join [file dirname [info script]] .. flow route_pre.tcl]
+  set derating "derating of flow/route_pre.tcl"
+  if {[llength $derating_pairs]} {
+    foreach {layers fraction} $derating_pairs {
+      set_global_routing_layer_adjustment $layers $fraction
+    }
+    set derating "derating $derating_pairs"
+  }
   set report [file rootname $::env(MEE_CONGESTION)].rpt
   file delete -force $report
   set start [clock seconds]
   global_route -congestion_iterations $iterations -allow_congestion -verbose -congestion_report_file $report
-  set source "global_route, $iterations congestion passes, derating of flow/route_pre.tcl"
+  set source "global_route, $iterations congestion passes, $derating"
   puts "congestion_map: global_route took [expr {[clock seconds] - $start}] s"
 } else {
   set source "the database's own global route and derating"
