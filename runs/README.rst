@@ -373,6 +373,17 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - 36,351 router violations after four passes (180,975, 85,006, 84,467), 54% in the middle band
      - as r26
      - as r26
+   * - r30
+     - as r26
+     - ``mee``: r29's route continued (stopped by DRT-1231 in its first incremental pass), the strip step written;
+       finish stage and whole sign-off on r29's routed base
+     - -237.9 in sign-off at SS (-40.2 at TT, met at FF)
+     - -315,700 (6,231 endpoints)
+     - -5.3 at FF in ``func``; -86.3 at SS in ``shift``
+     - as r28
+     - r29's 36,351 router violations; sign-off's deck fails 15 of 18 items, 1,080 shorts traced in LVS
+     - as r26
+     - as r26
 
 Records
 -------
@@ -414,3 +425,6 @@ Records
   detailed router's memory against its thread count
 - ``r29_route.rst``: the base's detailed routing from r28's global routes (36,351 violations after four passes, where
   they lie), the routed database read by the flow's extractor, and r28's saved global routes read again (detours)
+- ``r30_signoff_continue.rst``: r29's route continued and stopped by a pin without access point in the router's
+  incremental pass (DRT-1231), why, and the strip step for continued and ECO routes; the finish stage and the first
+  whole sign-off of the current RTL on r29's routed base

@@ -1,7 +1,7 @@
 name,figure,value
-mee,bench_cycles_per_line,17.16
+mee,bench_cycles_per_line,17.11
 mee,bench_keystream_cycles,26
-mee,bench_keystream_cycles_loaded,88.51
+mee,bench_keystream_cycles_loaded,75.36
 mee,cell_area_um2,27037.1
 mee,core_area_um2,62360.4
 mee,die_area_um2,64665.2

@@ -7,37 +7,39 @@ each 4 KB page), held in a 256-block counter cache, and authenticated by a count
 root counter for each region. The block is one flat hardened level, `mee`, in ASAP7 at 1.1 GHz (909 ps) with 23 SRAM
 macros, and has a second outline, `mee_short`, for the change order that cedes a strip along the north edge.
 
-![mee after routing, run r08](doc/images/mee_base_6_final.png)
+![mee after routing, run r29](doc/images/mee_base_6_final.png)
 
-*`mee` after detailed routing (run r08, on the RTL of `17080c3` and the floorplan of that time), drawn without its
-supply wires: macros outlined and named, cells coloured by the unit in their name (most cells of the flat netlist
-carry none and are grey). The routing still holds 12,949 violations of the router's rules. The pictures are made by
-`make picture` (`scripts/layout_picture.py`). The current RTL is not routed. Its placement with the clock tree is
-`doc/images/mee_base_4_cts.png` (run r26), the placement of r22 is `doc/images/mee_base_3_place.png`, and the
-global-routing map by layer after the own clock trunk is `doc/images/mee_base_4_cts_congestion.png` (r24, at the
-derating of `flow/route_pre.tcl`, no overflow after 10 passes, `make congestion-map`). The routed `mee_short` is
-`doc/images/mee_short_6_final.png` (run r09).*
+*`mee` of the current RTL after four detailed-routing passes (run r29) and the finish stage (run r30), drawn without
+its supply wires and routing: macros outlined and named, cells coloured by the unit in their name (most cells of the
+flat netlist carry none and are grey). The routing still holds 36,351 violations of the router's rules, most in the
+middle band between the counter macro rows where the tree walker (red) sits. The pictures are made by
+`make picture` (`scripts/layout_picture.py`). The placement with the clock tree is `doc/images/mee_base_4_cts.png`
+(run r26), the placement of r22 is `doc/images/mee_base_3_place.png`, and the global-routing map by layer after the
+own clock trunk is `doc/images/mee_base_4_cts_congestion.png` (r24, at the derating of `flow/route_pre.tcl`, no
+overflow after 10 passes, `make congestion-map`). The routed `mee_short` is `doc/images/mee_short_6_final.png`
+(run r09, RTL of `17080c3`).*
 
 ## Targets and results
 
 Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures
-come from sign-off's function checks, run as the last column says. Timing, power, drop, routing, DRC and LVS figures
-of the routed levels come from the whole sign-off runs of r10 (`signoff run signoff/mee.toml` and `signoff run
-signoff/mee_short.toml`, on the databases of r08 and r09), which both ended SIGNOFF OPEN; skew and insertion figures
-come from the own clock report with the extracted parasitics. Figures before routing are from the flow's own reports,
+come from sign-off's function checks, run as the last column says. Timing, power, drop, DRC and LVS figures of the
+routed base on the current RTL come from the whole sign-off run of r30 (`signoff run signoff/mee.toml`, on r29's
+routed database with its router violations); those of the RTL of `17080c3` from the whole sign-off runs of r10 (on
+the databases of r08 and r09), which both ended SIGNOFF OPEN. Skew and insertion figures come from the own clock
+report with the flow's extracted parasitics. Figures before routing are from the flow's own reports,
 with placement parasitics.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`: setup WNS -642.8 ps at SS (13,906 of 53,639 endpoints miss, 1,797 ns in all), -410.6 ps at TT, -276.0 ps at FF; routed `mee_short`: -721.9 ps at SS, -205.4 ps at FF | r10 sign-off |
+| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`, current RTL (r29's route, 36,351 router violations left): setup WNS -237.9 ps at SS (6,231 of 53,896 endpoints, 315.7 ns in all), -40.2 ps at TT (8 endpoints), met at FF, worst `lookup_line[18]` to `u_dispatch.s2_hazard` on a detoured wire; output setup -43.2 ps at SS on `scan_out[4]` (r30). On the RTL of `17080c3`: routed `mee` -642.8 ps at SS, -410.6 ps at TT, -276.0 ps at FF; routed `mee_short` -721.9 ps at SS, -205.4 ps at FF (r10) | r30 sign-off, r10 sign-off |
 | slack after the clock tree, current RTL | reported (flow's report) | with the port path changes: -66.2 ps at SS (TNS -6.0 ns) after the setup repair on the own trunk, -134.1 ps (TNS -9.1 ns) after the flow's hold repair, read with both corners loaded; -88.6 ps at SS alone; at placement with ideal clocks 0.4 ps after both repairs (r26). -109.8 ps (TNS -97.2 ns) after the repair on the global routes, from -172.1 ps (r26). With the macro sources measured again: -134.1 ps after the tree, -70.5 ps (TNS -24.1 ns) after the repair on the global routes, from -124.0 ps (r28). On the RTL of r20: -135.2 ps (TNS -78.3 ns) after the tree and -154.8 ps after the repair on the global routes (r24). The tree and global-routing databases of r21 to r26 had 4 functional pins moved by the scan reorder's fault (fixed, r26) | r26, r24, r28 |
 | placed slack at SS, trial netlist | -45 ps or better (5% of the period), `scan_en` held low | -29.5 ps on the RTL of r20 with the committed flow (138 endpoints, -1.41 ns; hold 10.9 ps); -34.1 ps after the first repair alone; -77.9 ps in r16 before the placement bounds | r20, r16 |
-| hold | slack not negative at SS and FF | routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r10 sign-off, r26, r24, r23 |
-| clock skew | at most 10% of the period (own target) | routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 48.3 and 28.6 with the port path changes (r26), 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r08, r09, r26, r24, r22 |
-| insertion delay | at most 450 ps at SS (own target) | routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r08, r09, r26, r24, r22 |
-| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r08, r09, r26, r24 |
+| hold | slack not negative at SS and FF | routed `mee`, current RTL: -5.3 ps at FF in `func` (3 endpoints), met at SS and TT; in `shift` -86.3 ps at SS, -73.8 ps at TT, -69.4 ps at FF (61 to 68 endpoints, `cfg_awaddr` and `cfg_araddr` to `u_regs`), before any ECO (r30). On the RTL of `17080c3`: routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r30 sign-off, r10 sign-off, r26, r24, r23 |
+| clock skew | at most 10% of the period (own target) | routed `mee`, current RTL: 119.2 ps at SS, 85.7 ps at FF (own clock report on the flow's extracted parasitics, r30); sign-off's port registers up to 69.3 ps from the clock mean at SS against 45.45 ps (8 of 1,088), clock slew 102.3 ps at TT on 12 clock pins against 60 ps (r30). On the RTL of `17080c3`: routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 48.3 and 28.6 with the port path changes (r26), 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
+| insertion delay | at most 450 ps at SS (own target) | routed `mee`, current RTL: 410.1 ps mean, 488.8 ps latest at SS; `ctl_clk` 461.2 ps latest (r30). On the RTL of `17080c3`: routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
+| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`, current RTL: from 11.0 ps behind to 68.8 ps ahead at SS, 6 of 33 pins under 30 ps (counter-data macros 4 to 7, counter tags 2 and 3; r30). On the RTL of `17080c3`: routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r30, r08, r09, r26, r24 |
 | global routing | no overflow, at a derating under which detailed routing converges | at the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current floorplan at r08's derating: no overflow after 11 passes with the port path changes (r26, 2,749,446 um), and on r20's RTL (r24, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r08, r26, r24, r23, r22 |
-| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); 204,126 after the first pass on r22's tree (r23) | r08, r09, r23, r29; r10 sign-off |
+| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); sign-off's routing check on that route: 36,133 markers of the router's rules, 9,067 traced shorts, no open net (r30); continued in r30, the route stopped in its first incremental pass on a pin without access point in its box (DRT-1231, as r12's ECO route did), and `flow/route_strip.py` now takes the wires off the 1,912 nets at risk before a continued or ECO route (not yet run); 204,126 after the first pass on r22's tree (r23) | r08, r09, r23, r29, r30; r30 and r10 sign-off |
 | sustained rate on counter hits | at most 18 cycles a line | 17.11 cycles a line (17.16 before the port path changes) | bench `test=workload` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
 | loaded keystream latency | reported | 75.4 cycles (88.5 before the port path changes) | bench `test=workload` |
@@ -51,25 +53,26 @@ with placement parasitics.
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
 | line and branch coverage | at least 90% | 98.5% of lines, 97.3% of branches with the port path changes; 98.0% and 96.9% on the RTL of r20 | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants` |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) with the port path changes and the page overflows in way 3 of `test=page`; 26 of 30 before those overflows, since the new text of the port path changes drew mutant 8; 27 of 30 and 19 of 20 on `ed3121d` | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants`; `make ci` on a clean clone of `ed3121d` |
-| equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on the routed databases of `mee` and `mee_short`, and frozen on `mee_short` | r10 sign-off |
-| power on the workload at 909 ps | reported | `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r10 sign-off |
-| IR drop | at most 3% at the workload's power | `mee`: VDD 16.5% (104 mV), VSS 12.5% (78.7 mV), worst at the east register files; `mee_short`: VDD 16.4%, VSS 11.7%; estimates, since the macros' power is the specified figure | r10 sign-off |
-| DRC | no marker | `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more); `mee_short`: 16 of 19 items fail on 130 of 648 windows (M4.S.2 1,311 markers and more) | r10 sign-off |
-| LVS | clean | `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass; `mee_short`: 573 shorts, VDD to VSS among them | r10 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance; `mee_short`: 1,125 pins over the slew limit at SS, 5 over their capacitance | r10 sign-off |
+| equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on r29's routed `mee` of the current RTL (r30), and on both routed levels of the RTL of `17080c3`, with frozen on `mee_short` (r10) | r30 sign-off, r10 sign-off |
+| power on the workload at 909 ps | reported | routed `mee`, current RTL: 180.7 mW at SS on sign-off's workload, 130.6 mW of it in the 23 macros, 7.57 mW leakage (r30); on the RTL of `17080c3`: `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r30 sign-off, r10 sign-off |
+| IR drop | at most 3% at the workload's power | routed `mee`, current RTL, grid of r22: VDD 2.34% (14.7 mV at `u_pend_data_7`), VSS 1.77% (11.1 mV at `u_pend_data_1`) at 181 mW, SS, 0.63 V, within the limit; an estimate, since the macros' power is the specified figure (r30). On the RTL of `17080c3` and the old grid: `mee` VDD 16.5%, VSS 12.5%; `mee_short` VDD 16.4%, VSS 11.7% (r10) | r30 sign-off, r10 sign-off |
+| DRC | no marker | routed `mee`, current RTL: 15 of 18 items fail on the deck's 137 of 684 windows (M4.S.2 620 markers, M4.AUX.3 263, M4.S.1 240, M5.S.2 132 and more; r30). On the RTL of `17080c3`: `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more); `mee_short`: 16 of 19 items fail on 130 of 648 windows (M4.S.2 1,311 markers and more) | r30 sign-off, r10 sign-off |
+| LVS | clean | routed `mee`, current RTL: 1,080 shorts, VDD to VSS among them (r30). On the RTL of `17080c3`: `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass; `mee_short`: 573 shorts, VDD to VSS among them | r30 sign-off, r10 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | routed `mee`, current RTL: 1,601 pins over the slew limit at SS (813 at TT, 928 at FF), worst 0.537 ns against 0.32 ns; capacitance and fanout pass (r30). On the RTL of `17080c3`: `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance; `mee_short`: 1,125 pins over the slew limit at SS, 5 over their capacitance | r30 sign-off, r10 sign-off |
 
 ## Status
 
 The design is **not signed off**. The current RTL adds the port path changes of the specification's timing repair
-section to the RTL of r20 (commit `a863504`), and is placed and built to the clock tree in run r26
-(`runs/r26_port_paths.rst`). Every
-routed figure comes from the RTL of `17080c3`, the floorplan of that time and the flow before r13: the base `mee`
-routed in run r08 and the shortened `mee_short` in run r09, each through four detailed-routing passes that left
-violations (12,949 and 62,778), and both run through `signoff run` to **SIGNOFF OPEN** (run r10,
-`runs/r10_signoff.rst`). The RTL of r20 and the current floorplan are placed, built to the clock tree and routed
-globally without overflow (run r24, `runs/r24_trunk_grt.rst`); one pass of detailed routing on r22's tree was run as
-a probe (run r23, `runs/r23_routing_probe.rst`), and r24's own detailed routing was stopped in its second pass
-(run r25, `runs/r25_route_ports.rst`). The current RTL's base was routed in detail through four passes in run r29 (`runs/r29_route.rst`), from r28's global routes: 36,351 violations are left, and the route is saved after each pass so that a later session can give it more passes. Neither sign-off nor the finish stage has run on it. The flow's extractor (OpenRCX) read +57.6 ps of setup slack and -30.4 ps of hold at SS on that route, with a clock insertion of 224 ps that disagrees with every earlier estimate; this is not a sign-off figure, and the same run's reading of r28's saved global routes gave -225.2 ps on detoured wires.
+section to the RTL of r20 (commit `a863504`). Its base `mee` was routed in detail through four passes in run r29
+(`runs/r29_route.rst`) from r28's global routes, which left 36,351 violations of the router's rules, and run r30
+(`runs/r30_signoff_continue.rst`) took that route through the finish stage and a whole `signoff run`: setup
+-237.9 ps at SS (-40.2 ps at TT, met at FF), hold -5.3 ps at FF in `func` and -86.3 ps at SS in `shift`, 1,601
+pins over the slew limit, the static drop within 3% (VDD 2.34%, VSS 1.77%), and routing, DRC and LVS failing on
+the router's violations (1,080 shorts traced). r30's attempt to give the route more passes (`make route-continue`)
+stopped in the router's first incremental pass on a pin without access point in its box (DRT-1231), as r12's ECO
+route had; the nets at risk now lose their wires before a continued or ECO route (`flow/route_strip.py`), which has
+not run yet. The shortened outline `mee_short` has not been routed in detail on the current RTL; its routed figures
+come from the RTL of `17080c3` (run r09, sign-off in run r10, **SIGNOFF OPEN**).
 
 What is closed:
 
@@ -100,44 +103,44 @@ What is closed:
 - The own checks are written and each has been seen to fail on a bad input: the four-state reset check, the floorplan
   rule script (which also fails r21's arrangement now), the Vt mix, the clock report, the pin comparison, the scan
   shift simulation, the one-hot check, and the views' readback (`make check-views-fault`).
-- On both routed levels of r10, sign-off's lock, design, bench, structure, coverage, equivalence, placement,
+- Static drop on the base: sign-off's drop check passes on r29's routed base with r22's grid, VDD 2.34% and VSS
+  1.77% at 180.7 mW at SS against 3% (r30, map in `doc/images/mee_base_drop.png`); an estimate, resting on the
+  macros' specified power. The shortened outline's drop has not been read on its current grid.
+- On r29's routed base (r30) and on both routed levels of r10, sign-off's lock, design, bench, structure, coverage, equivalence, placement,
   gate-level simulation, mutants, crossings, RTL match, grid, macros, power, parasitics, corners, exceptions,
   constrained, sdc and goals checks passed, and frozen on `mee_short`.
 
 What is open (also in `signoff/pending`):
 
-- Routing. The first pass of detailed routing on r22's tree at r08's derating left 204,126 violations, half of them
-  on M2 (r23), against 153,873 after r08's first pass, which four passes took down to 12,949; the columns across
-  both macro rows use 90 to 100% of their east-west tracks at placement. A pass takes about 70 min on eight threads
-  and 47 GB, and none has been run to the end on the current RTL. A route can now run over more than one session:
-  the flow saves the database after each pass, and a small trial (r28, `flow/trials/route_resume`) continued a
-  saved route whose first pass found the violations again and which ended at zero; a continued route spends three
-  passes in the router's incremental mode before it repairs. Fewer threads do not lower the router's memory (16.1 GB
-  at 10% of the first pass on 4 threads, 18.3 GB on 8; r28). Counter macros turned by 90 degrees get no pin access (DRT-0073) and stay upright.
-  r24's own detailed routing (r25) left 203,728 violations after its first pass, which took 1 h 37 min because the
-  router's 47.7 GB filled the machine's memory and 12 to 20 GB more went to swap; it was stopped in its second pass.
-- Timing. On r20's RTL, r24 left -135.2 ps at SS (TNS -78.3 ns) after the tree, and most failing paths started at
-  an input port (r25). With the port path changes, placement meets setup with ideal clocks (0.4 ps), and the setup
-  repair on the tree leaves -66.2 ps (TNS -6.0 ns); the flow's hold repair, read with both corners loaded, then puts
-  buffers on setup paths and ends at -134.1 ps (TNS -9.1 ns), or -88.6 ps at SS read alone (r26). The worst paths
-  are now mostly wire from the west pins to the counter macros and the key store, and the clock gates of the
-  pending buffer's write MAC registers. The repair on the global routes leaves -109.8 ps (TNS -97.2 ns), against
-  -154.8 ps on r20's RTL. With the macro sources measured again (r28) the same placement reads -73.7 ps at SS alone
-  after the tree, every one of the 15 worst endpoints at those clock gates, and the repair on the global routes
-  leaves -70.5 ps (TNS -24.1 ns); the shortened outline's repair there leaves -245.5 ps, not yet diagnosed. A write
-  flag sent with each commit, which takes the slowest selection off those gates' enables, waits on the branch
-  `rtl-commit-write`. Routed timing of the current RTL is not known.
+- Routing. r29's four passes on the current RTL left 36,351 violations, 54% of them in three 36 um bins of the
+  middle band (x 72 to 180 um, y 72 to 108 um) on wires that cross it (r29); r08 on the old floorplan left 12,949.
+  A pass takes 64 to 82 min on eight threads and fills the machine's 47 GB, whatever the thread count (r28). The
+  route can be continued from its saved passes, but r30's continue stopped in its first incremental pass with
+  DRT-1231 on a scan-enable pin whose M2 shape crosses a router box edge away from its access point; the strip step
+  that takes the wires off such nets (1,912 on r29's last pass) is written and has not run. A continue also spends
+  pin access and three incremental passes (the first reached 40% in 21 min, swapping) before it repairs. The cause in
+  the band is east-west demand: some 4,300 nets cross each vertical cut between the counter columns (r23), where the
+  macro rows leave M6 as the only east-west layer. Counter macros turned by 90 degrees get no pin access (DRT-0073)
+  and stay upright.
+- Timing. Sign-off on r29's routed base: -237.9 ps at SS (6,231 endpoints, 315.7 ns), -40.2 ps at TT, met at FF;
+  the worst path is r28's detoured `lookup_line[18]` to `u_dispatch.s2_hazard` (-225.2 ps on the saved global
+  routes, r29). The flow's OpenRCX reading of that route (+57.6 ps, r29) was wrong and is not used. The failing
+  families on the global routes start at `commit_key`, `commit_entry`, `u_counter_cache.s2_index` and
+  `u_tree_walker.request_source` (r29). A write flag sent with each commit, which takes the slowest selection off
+  the write queue's clock gate enables, waits on the branch `rtl-commit-write`. The shortened outline's worst paths
+  cross the die four times in one cycle (`u_noc_slave.r_pick` through the `resp_done` pick and back, r29). The
+  scripted ECO (hold and slew at FF) has not run on the current RTL; a setup ECO is not written.
 - The scan reorder of the tree stage moved 4 functional pins of the base (13 of the shortened outline) onto other
   flops from r21 to r26, where a placement buffer on a chain's last flop also fed logic. It is fixed, and
   `make check-reorder` in CI fails on the old behaviour (r26). Every tree and global-routing database before the
   fix carries those wrong connections; the tree stage ran again with the fix and gave the same timing (r27).
-- Clock tree. Skew, insertion and macro offsets are not yet read on routed wires.
-- Hold on routed wires is not known.
-- Slew. Global routing repairs slew and capacitance on its routes; r08's 1,885 pins over the limit were not read
-  again on the current RTL.
-- Static drop. The grid of r22 reads 3.2% on VDD and 2.3% on VSS in an own estimate on r20's placement (the
-  specification's power grid section), against 3%; sign-off has not analysed it. The worst drop is east of the
-  north-east register files.
+- Clock tree, routed base (r30): register skew 119.2 ps at SS against 91 ps, latest insertion 488.8 ps against
+  450 ps, 6 of 33 macro clock pins under the 30 ps lead (one 11.0 ps behind), 8 port registers over 45.45 ps from
+  the mean and 12 clock pins over 60 ps of slew at TT.
+- Hold, routed base (r30): -5.3 ps at FF in `func` on 3 scan inputs; -86.3 ps at SS in `shift` on 61 paths from
+  the `cfg_` address inputs to `u_regs`.
+- Slew, routed base (r30): 1,601 pins over 0.32 ns at SS, worst 0.537 ns; capacitance and fanout pass.
+- Static drop of the shortened outline: not read on the current grid; r10 read 16.4% on the old grid.
 - The shortened outline was built from r26's base placement through global routing: it starts at 55.56% (the rule
   script passes for its outline), the pin comparison with the base's placement passes, its tree's clock report
   failed on three pending-buffer macros 24.5 to 28.5 ps ahead in r26 and passes since r28 (above), and
