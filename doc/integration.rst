@@ -7,9 +7,11 @@ clock, ``clk``, at 1.1 GHz (909 ps), makes its 550 MHz control clock from it, an
 what the chip must provide around the block and which view serves each step of your flow. Ports, registers and
 behaviour are in the Epsomite-MEE interface.
 
-Every layout figure on this page comes from the RTL of commit ``17080c3`` (runs r08 to r12), which is no longer the
-current RTL. The current RTL is placed but not routed, so these figures are stale. They show the kind and size of each
-figure, and are replaced by those of the release run. The block is not signed off.
+The layout figures on this page come from two sources. Rows marked as the current RTL come from run r30: sign-off
+on the base outline's first detailed route of the current RTL (run r29), which still holds violations of the router's
+rules. The other rows come from the RTL of commit ``17080c3`` (runs r08 to r12), which is no longer the current RTL,
+and are stale. Both show the kind and size of each figure, and are replaced by those of the release run. The block is
+not signed off.
 
 Views
 -----
@@ -271,7 +273,12 @@ the earlier grid and from single points on a 40 um grid, which read the drop of 
      - worst drop, VDD
      - worst drop, VSS
      - run
-   * - ``mee``
+   * - ``mee``, current RTL and grid
+     - 240 (VDD) and 264 (VSS) points under 16 um pads, 40 um grid
+     - 2.34% (14.7 mV), at ``u_pending_buffer.u_pend_data_7``
+     - 1.77% (11.1 mV), at ``u_pend_data_1``
+     - r30
+   * - ``mee``, old grid
      - 36 a net, 40 um grid, single points on M9
      - 16.5% (104.0 mV), at ``u_pending_buffer.u_pend_data_1``
      - 12.5% (78.7 mV), at ``u_pend_data_7``
@@ -282,9 +289,10 @@ the earlier grid and from single points on a 40 um grid, which read the drop of 
      - 11.7% (73.5 mV), at ``u_pend_data_7``
      - r10
 
-The limit is 3% a rail, which these figures miss. An own estimate of the grid of r22 on the placement of r20 reads
-3.2% on VDD and 2.3% on VSS (the Epsomite-MEE specification, section Power grid); sign-off has not analysed it. The drop of r10
-was analysed at the typical corner's power, and the sign-off limits now set the slow corner. The chip's own drop above
+The limit is 3% a rail. Sign-off's analysis of the current grid (r22's) on the routed base of the current RTL meets
+it at the slow corner's power of 180.7 mW and 0.63 V (r30, on a route that still holds router violations); the
+figures of r10 on the old grid miss it, and were analysed at the typical corner's power. The shortened outline has
+not been analysed on the current grid. The chip's own drop above
 the block's straps adds to the block's and must leave the total within 3%.
 
 Power
@@ -303,6 +311,12 @@ specified load at full activity: 2.0 mW for each of the nine ``fakeram7_64x256``
      - in the macros
      - leakage
      - run
+   * - ``mee``, current RTL
+     - SS
+     - 180.7 mW
+     - 130.6 mW
+     - 7.57 mW
+     - r30
    * - ``mee``
      - SS
      - 144.0 mW
