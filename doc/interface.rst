@@ -170,7 +170,7 @@ Beat *j* carries bytes 16\ *j* to 16\ *j*\ +15 of the line, byte 0 in ``wdata[7:
      - SLVERR, zero data
      - SLVERR
    * - the line has never been written since its region was initialised
-     - OKAY, zero data, no ``d2d_`` traffic
+     - OKAY, zero data, no line or MAC transfer
      - written normally
    * - a counter record that the request needs fails its check, or ``d2d_`` returns an error while it is fetched
      - SLVERR, zero data, ``IRQ_STATUS.FILL_FAIL``
@@ -228,9 +228,10 @@ another burst. ``d2d_bready`` is high outside reset. Every transfer uses INCR bu
      - as below
      - 5, 4 or 1
 
-A line MAC slot is 16 bytes: bits [63:0] are the tag, bits [69:64] the key ID under which the line was written, and the
-rest is zero; it is written with all strobes set. A counter record is 128 bytes: the 64-byte counter block, then a 16-byte
-MAC slot with the block's tag in bits [63:0]. Records are read as 5-beat bursts.
+A line MAC slot is 16 bytes, written with all strobes set. Bits [63:0] hold the tag and bits [69:64] the key ID under
+which the line was written. Bits [127:70] are written as zero and ignored when read. A counter record is 128 bytes: the
+64-byte counter block, then a 16-byte MAC slot with the block's tag in bits [63:0]. Bits [127:64] of that slot are
+likewise written as zero and ignored when read. Records are read as 5-beat bursts.
 
 Memory layout of a region
 -------------------------
@@ -308,27 +309,37 @@ Overflow and initialisation
 A write to a line whose minor counter is 127 starts a page stall: the engine sets ``IRQ_STATUS.PAGE_OVERFLOW`` and
 ``OVERFLOW_PAGE``, waits until no access to the page is in flight, then re-encrypts every written line of the page
 under the next major counter with minor counter 1, under the key ID stored in its MAC slot. A line that fails its check
-is left as it is, so it still fails under the new major counter, and ``IRQ_STATUS.REENCRYPT_FAIL`` is set. Unwritten
-lines stay at minor 0. The stall then ends and the write is performed.
+is left as it is, so it still fails under the new major counter, and ``IRQ_STATUS.REENCRYPT_FAIL`` is set. A ``d2d_``
+error on the read of a line or its MAC slot counts as a failed check. A ``d2d_`` error on the write of a re-encrypted
+line or its MAC slot sets ``IRQ_STATUS.META_WRITE_ERROR`` and ``IRQ_STATUS.REENCRYPT_FAIL``, and the line then reads
+as SLVERR until it is written again. Unwritten lines stay at minor 0. The stall then ends and the write is performed.
 
 When a counter record is written back, its parent's minor counter for it is incremented. If that minor is 127, the
 parent's major counter is incremented, every minor counter of the parent is cleared, the MAC of each of its 64 children
 is computed again under the new counter (a child that fails its check under the old counter is left as it is, and
-``IRQ_STATUS.REENCRYPT_FAIL`` is set), ``IRQ_STATUS.NODE_OVERFLOW`` is set, and the increment is then made.
+``IRQ_STATUS.REENCRYPT_FAIL`` is set), ``IRQ_STATUS.NODE_OVERFLOW`` is set, and the increment is then made. The re-MAC
+writes only each child's 16-byte MAC slot, as one beat at the record address + 64.
 
-Writing ``INIT_CONTROL`` with ``START`` initialises a region: the engine drops the region's counter blocks from its
-cache, advances the region's root counter by one, and writes every counter record of the region with zero counters and
-a valid tag. ``REGION.CONFIG.READY`` is then set and ``IRQ_STATUS.INIT_DONE`` is raised. Requests to the region get
-SLVERR until it is ready. Any write to a region's registers clears its ``READY`` bit.
+Writing ``INIT_CONTROL`` with ``START`` initialises a region: the engine clears the region's ``READY`` bit at once,
+drops the region's counter blocks from its cache, advances the region's root counter by one, and writes every counter
+record of the region with zero counters and a valid tag. ``REGION.CONFIG.READY`` is then set and
+``IRQ_STATUS.INIT_DONE`` is raised. Requests to the region get SLVERR until it is ready. Any write to a region's
+``BASE_LO``, ``BASE_HI``, ``META_LO``, ``META_HI`` or ``CONFIG`` clears its ``READY`` bit, whatever its strobes.
+
+A ``d2d_`` error on the write of a counter record during initialisation sets ``IRQ_STATUS.META_WRITE_ERROR``.
+``READY`` and ``INIT_DONE`` are still set, and a fill that needs that record fails with ``IRQ_STATUS.FILL_FAIL``.
+
+Counter blocks of a region that are still cached when its base, metadata base or ``LEVELS`` change are written back
+under the register values at the time of the write-back, until ``START`` drops them from the cache.
 
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned offsets; a write with any strobe bit low is performed on the enabled
-bytes. A read of an unmapped offset returns 0 with OKAY, and a write to it is ignored. A write takes effect before its
-B response is sent, so a NoC request accepted after that B response sees the new value. The port serves one transfer at
-a time, reads first. A transfer that the port has accepted when ``core_rst_n`` is asserted is still answered, with
-SLVERR (and zero data for a read); the registers are reset in any case.
+Registers are 32 bits wide at 4-byte aligned offsets; a write with any strobe bit low is performed on the enabled bytes.
+A read of an unmapped offset returns 0 with OKAY, and a write to it is ignored. A read of a WO register returns 0. A
+write takes effect before its B response is sent, so a NoC request accepted after that B response sees the new value.
+The port serves one transfer at a time, reads first. A transfer that the port has accepted when ``core_rst_n`` is
+asserted is still answered, with SLVERR (and zero data for a read); the registers are reset in any case.
 
 .. list-table:: Control and status registers
    :header-rows: 1
@@ -384,7 +395,7 @@ SLVERR (and zero data for a read); the registers are reset in any case.
      - ``KEY_DATA0`` to ``KEY_DATA7``
      - WO
      - 0
-     - ``KEY_DATA``\ *i* holds key bits [32\ *i*\ +31:32\ *i*]; reads return 0
+     - ``KEY_DATA``\ *i* holds key bits [32\ *i*\ +31:32\ *i*]
    * - 0x040
      - ``INIT_CONTROL``
      - WO
@@ -395,11 +406,29 @@ SLVERR (and zero data for a read); the registers are reset in any case.
      - RO
      - 0
      - valid bits of key IDs 0 to 31 and 32 to 63
-   * - 0x050 to 0x05C
-     - ``COUNT_READS``, ``COUNT_WRITES``, ``COUNT_MISSES``, ``COUNT_FAILS``
+   * - 0x050
+     - ``COUNT_READS``
      - RO
      - 0
-     - requests dispatched, counter cache misses and failed checks; 32 bits, wrapping
+     - each accepted read once, refused and malformed ones included
+   * - 0x054
+     - ``COUNT_WRITES``
+     - RO
+     - 0
+     - each accepted write once, refused and malformed ones included
+   * - 0x058
+     - ``COUNT_MISSES``
+     - RO
+     - 0
+     - each page-block fill that a request hands to the walker, a fill that fails included
+   * - 0x05C
+     - ``COUNT_FAILS``
+     - RO
+     - 0
+     - each read that sets ``READ_FAIL``, each fill that sets ``FILL_FAIL``, and each line or child record that a
+       re-encryption or re-MAC leaves unchanged
+
+The four ``COUNT_`` registers wrap from 2\ :sup:`32`\ −1 to 0.
 
 .. list-table:: Region registers, region *r* at 0x100 + 0x20\ *r*
    :header-rows: 1
@@ -407,39 +436,47 @@ SLVERR (and zero data for a read); the registers are reset in any case.
    * - offset
      - name
      - access
+     - reset
      - fields
    * - +0x00
      - ``BASE_LO``
      - RW
+     - 0
      - [31:12] base address bits [31:12]
    * - +0x04
      - ``BASE_HI``
      - RW
+     - 0
      - [7:0] base address bits [39:32]
    * - +0x08
      - ``META_LO``
      - RW
+     - 0
      - [31:12] metadata base bits [31:12]
    * - +0x0C
      - ``META_HI``
      - RW
+     - 0
      - [7:0] metadata base bits [39:32]
    * - +0x10
      - ``CONFIG``
      - RW
+     - 0
      - [2:0] ``LEVELS`` (1 to 4); [8] ``VALID``; [9] ``READY`` (RO)
    * - +0x18, +0x1C
      - ``ROOT_LO``, ``ROOT_HI``
      - RO
+     - 0
      - root counter
 
-Where two valid regions overlap, the lower-numbered one serves the request.
+Where regions overlap, the lowest-numbered region that is both valid and ready serves the request.
 
 ``LATENCY`` samples a read that is dispatched in the cycle of its AR handshake while no sample is in progress. A read
-that waits for an earlier request, or is replayed, is not sampled. The count runs from the cycle in which the read's AR
-handshake takes place (cycle 0) to the first cycle in which the engine is ready to accept that read's data from
-``d2d_``. With a memory that answers at once, that is the cycle of the first ``d2d_`` R handshake of the read. The
-design value on an idle engine with the counter block cached is 26.
+that waits for an earlier request or is replayed is not sampled, and neither is a refused or malformed read or a read of
+a zero line. The count runs from the cycle in which the read's AR handshake takes place (cycle 0) to the first cycle in
+which the engine is ready to accept that read's data from ``d2d_``. With a memory that answers at once, that is the
+cycle of the first ``d2d_`` R handshake of the read. The design value on an idle engine with the counter block cached is
+26.
 
 Interrupt
 ---------

@@ -292,8 +292,10 @@ of one phase have distinct block numbers, and results reach a pair in at most tw
 The d2d master holds a read line's AR back while an earlier read that has been sent still lacks its keystream, because
 memory may return bursts in any order and an R burst that cannot be accepted blocks the R channel. This adds nothing on
 an idle engine. It loads a new AR or AW only when the last one has been accepted, so each channel carries at most one
-burst in two cycles, and a line's two bursts take 4 of its 16.7 cycles. The NoC slave accepts at most 8 reads and 16
-writes in flight.
+burst in two cycles, and a line's two bursts take 4 of its 16.7 cycles. The NoC slave accepts a request only while a
+pending entry is free, and an entry is freed when its response is loaded into the R or B output register. It also
+holds an AR back while 8 accepted reads wait for their d2d AR, and an AW while 16 accepted writes have not started on
+the d2d port.
 
 Hash
 ----
@@ -733,8 +735,9 @@ Clock tree
 ----------
 
 One tree is built from ``clk`` through every clock gate, including the gate in ``mee_ctl_clock``. The tree uses LVT
-BUFx12 buffers, a double-width and double-spacing rule on its root nets, and is routed on M5 and M6, whose resistance
-the builder assumes. ``ctl_clk`` is removed while the tree is built, because the builder finds no path to the control
+BUFx12 buffers and is routed on M5 and M6, whose resistance the builder assumes. The builder gives its root nets a
+double-width and double-spacing rule, which is taken off every net before global routing, so the root nets are routed
+without it. ``ctl_clk`` is removed while the tree is built, because the builder finds no path to the control
 registers through a generated clock and then delays the control clock gate by some 600 ps. The SDC is read again on
 the built tree, which creates ``ctl_clk`` and moves the port budgets to the tree's mean arrival.
 
