@@ -188,6 +188,41 @@ onehot:
 onehot-fault:
 	MEE_ONEHOT_JOBS=2 MEE_ONEHOT_BUILD=build/onehot_fault tests/onehot/run.sh --fault
 
+# Bench runs on a copy of the RTL with ROUND_UNITS = 2, a legal count that sign-off's bench cannot set. The keystream
+# bound holds at every count, but two units lose the rate, so the workload's cycles a line are printed and not judged.
+TWO_UNITS ?= build/two_units
+TWO_UNITS_RTL ?= rtl
+TWO_UNITS_RUNS := latency workload basic tamper errors random
+.PHONY: bench-two-units
+bench-two-units:
+	@rm -rf $(TWO_UNITS) && mkdir -p $(TWO_UNITS)/rtl && cp $(TWO_UNITS_RTL)/*.sv $(TWO_UNITS)/rtl/
+	@sed -i 's/parameter int ROUND_UNITS = 3$$/parameter int ROUND_UNITS = 2/' $(TWO_UNITS)/rtl/mee.sv
+	@grep -q 'parameter int ROUND_UNITS = 2$$' $(TWO_UNITS)/rtl/mee.sv || \
+	  { echo "bench-two-units: FAIL, no default ROUND_UNITS = 3 in $(TWO_UNITS_RTL)/mee.sv"; exit 1; }
+	@echo "bench-two-units: build the bench on $(TWO_UNITS)/rtl with ROUND_UNITS = 2"
+	@rtl_files="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"; \
+	bench_files="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')"; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique -DFUNCTIONAL --top-module mee_tb -j 3 --Mdir $(TWO_UNITS)/obj -o bench \
+	  $$(for file in $$rtl_files; do echo $(TWO_UNITS)/$$file; done) $$bench_files > $(TWO_UNITS)/build.log 2>&1 || \
+	  { tail -n 20 $(TWO_UNITS)/build.log; echo "bench-two-units: FAIL, the bench does not build"; exit 1; }
+	@period_ns="$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')"; \
+	failed=""; \
+	for run in $(TWO_UNITS_RUNS); do \
+	  log=$(TWO_UNITS)/$$run.log; \
+	  $(TWO_UNITS)/obj/bench +test=$$run +period_ns=$$period_ns > $$log 2>&1 || true; \
+	  figures="$$(sed -n 's/^FIGURE //p' $$log | paste -sd, - | sed 's/,/, /g')"; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then \
+	    echo "bench-two-units: test=$$run passes$${figures:+ ($$figures)}"; \
+	  else \
+	    echo "bench-two-units: test=$$run FAILS$${figures:+ ($$figures)}, see $$log"; \
+	    grep -m 3 '^ERROR\|no NoC response\|watchdog\|%Error' $$log || tail -n 3 $$log; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-two-units: FAIL in$$failed"; exit 1; fi; \
+	echo "bench-two-units: PASS, $(words $(TWO_UNITS_RUNS)) runs with two round units"
+
 # Continuous integration. The sign-off checks, the flow through placement with its checks, and the short checks run
 # side by side, with SIGNOFF_CORES threads for the first and NUM_CORES for the flow.
 SIGNOFF_CORES ?= $(NUM_CORES)
@@ -198,7 +233,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j6 check-placed check-floorplan check-reorder early
 
 ci-checks:
-	$(MAKE) --no-print-directory -j1 fourstate-fault fourstate check-floorplan-fault onehot onehot-fault
+	$(MAKE) --no-print-directory -j1 fourstate-fault fourstate check-floorplan-fault onehot onehot-fault bench-two-units
 
 ci:
 	$(MAKE) --no-print-directory -j3 ci-signoff ci-flow ci-checks

@@ -1,10 +1,10 @@
-# Epsomite-MEE scan shift mode
+# Epsomite-MEE scan mode, shift and capture
 
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
 
-# Hold scan_en high, because this mode only shifts the chains. Every clock gate then passes clk.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, because it changes in this mode between the shift and capture cycles. Its paths to every
+# scan-enable pin and clock-gate test enable are timed here, against the south port budget below.
 
 # Uncertainty and derates
 set_clock_uncertainty -setup 27 [all_clocks]

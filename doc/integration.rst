@@ -63,8 +63,9 @@ Note the following when you time with the models:
   takes it out.
 - The ``cfg_`` port has no arcs, because it is timed against the control clock, which is made inside the block and
   has no pin. Time the ``cfg_`` port by its budgets, or flat with ``mee_func.sdc``.
-- ``scan_en`` has no arc in the functional models, because the functional mode holds it low. The shift paths are in
-  ``mee_shift.sdc``.
+- ``scan_en`` has no arc in the functional models, because the functional mode holds it low. ``mee_shift.sdc``
+  leaves it free and times its paths to every scan-enable pin and clock-gate test enable against the 410 ps south
+  budget at the 10 ns shift clock (below).
 - The models list ``VDD`` and ``VSS`` as input pins without arcs. Connect them as the supplies that the abstract
   names.
 - ASAP7 has one set of extraction rules, so both SPEF files hold the same wires. Each is extracted and read in the
@@ -362,7 +363,9 @@ Scan
 The block has 16 chains, chain *i* from ``scan_in[i]`` to ``scan_out[i]``, of 1,565 or 1,566 flops each on both
 routed outlines (runs r08 and r09). Each chain passes the shift simulation (``make scan-sim``) on the final netlist.
 Shift at 100 MHz (10 ns), the frequency for which the shift mode is timed. Every clock gate passes ``clk`` while
-``scan_en`` is high. The scan flops have only an inverted output, and each drives the next flop's scan input, so a bit
+``scan_en`` is high. ``scan_en`` is not held in the shift mode, so its changes between shift and capture are timed
+there. It reaches its last scan-enable pin 3.39 ns after it changes at the block's pin (SS, placement parasitics on
+the clock tree of run r31, 6.06 ns of slack at 10 ns), so change it at least 3.5 ns before the capture edge. The scan flops have only an inverted output, and each drives the next flop's scan input, so a bit
 is inverted at every flop that it passes. ``mee_chains.txt`` lists the flops of each chain in shift order, first the
 one next to ``scan_in``.
 

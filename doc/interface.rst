@@ -169,6 +169,9 @@ Beat *j* carries bytes 16\ *j* to 16\ *j*\ +15 of the line, byte 0 in ``wdata[7:
    * - the address is in no region that is both valid and ready
      - SLVERR, zero data
      - SLVERR
+   * - the region has dropped a counter write-back since it was last initialised (below)
+     - SLVERR, zero data, ``IRQ_STATUS.FILL_FAIL``
+     - SLVERR, ``IRQ_STATUS.FILL_FAIL``
    * - the line has never been written since its region was initialised
      - OKAY, zero data, no line or MAC transfer
      - written normally
@@ -319,6 +322,14 @@ parent's major counter is incremented, every minor counter of the parent is clea
 is computed again under the new counter (a child that fails its check under the old counter is left as it is, and
 ``IRQ_STATUS.REENCRYPT_FAIL`` is set), ``IRQ_STATUS.NODE_OVERFLOW`` is set, and the increment is then made. The re-MAC
 writes only each child's 16-byte MAC slot, as one beat at the record address + 64.
+
+A write-back is dropped when a counter record above the block fails its check or ``d2d_`` returns an error while it is
+read, when ``d2d_`` returns an error for any write of the write-back, or when the block's level is beyond its region's
+``LEVELS``. The engine then sets ``IRQ_STATUS.META_WRITE_ERROR`` and drops every counter block of that region from its
+cache. From then on every request to the region gets SLVERR with ``IRQ_STATUS.FILL_FAIL`` until you initialise the
+region again with ``START``, because memory can still hold records of the region that check under older counters. A
+request that is already in flight when the write-back is dropped may still complete normally. Every line written to
+the region before the drop is lost.
 
 Writing ``INIT_CONTROL`` with ``START`` initialises a region: the engine clears the region's ``READY`` bit at once,
 drops the region's counter blocks from its cache, advances the region's root counter by one, and writes every counter

@@ -70,8 +70,8 @@ the handshake. When no held read or finished write waits and dispatch is ready, 
 cycle, and the counter and key macros are addressed from the AR fields in that cycle. Otherwise the read waits in the
 hold register. An AW allocates an entry at its handshake. Its W beats are written as plaintext into the entry, and the
 write is issued to dispatch after its last beat, with a flag that says whether the format and strobes were legal. A held
-read is issued ahead of waiting writes. A read whose AR arrives while a write waits is held, and that one write can go
-first.
+read is issued ahead of waiting writes. After a read that was held over a waiting write is issued, no AR is accepted
+until a write has been issued, so a steady read stream cannot hold a finished write back.
 
 Dispatch runs a three-stage pipeline on each request (table below), then commits it to the pending buffer in cycle 3. A
 read commits with its counter. The pending buffer issues the data AR and the MAC-slot AR, and the AES core computes the
@@ -110,8 +110,8 @@ returned, and the NoC slave sends the write's B response in order.
      - the entry's keystream is complete; the first d2d R beat can be accepted
  
 The bound of the specification is 26 cycles, so the design has no cycle to spare. The count holds for a read hit that is
-issued in its handshake cycle and finds the round units free. Under load, reads are handed AES slots ahead of writes,
-and the bench reports the loaded latency as well.
+issued in its handshake cycle and finds the round units free. Under load, reads are handed AES slots ahead of writes
+until a write has waited through 16 batch starts (AES core), and the bench reports the loaded latency as well.
 
 Rates
 ~~~~~
@@ -230,8 +230,15 @@ minor counter on the path (the cached ancestor in place, made dirty, or the root
 top down and writes the records from level *m*\ −1 down to *V*. Nothing is installed, so a write-back never causes
 another eviction, and it ends with every record in memory consistent with its parent.
 
-If a record fetched during a write-back fails its check, or a d2d error ends the write-back, the write-back is
-dropped and ``IRQ_STATUS.META_WRITE_ERROR`` is set, so that a later fill of the block fails and reports it.
+A write-back is dropped when a record that it fetches above the victim fails its check or its d2d read returns an error,
+when any d2d write of the write-back returns an error (the slot writes of a node re-MAC included), or when the victim's
+level is beyond its region's ``LEVELS``. The walker then sets ``IRQ_STATUS.META_WRITE_ERROR``, invalidates every cached
+block of the victim's region and marks the region as lost (one flop per region). Memory can still hold records of the
+region that check under counters older than the dropped ones, and the walker cannot tell which, so every fill in a
+marked region fails at once, without a d2d read. A fill of that region that was in progress when its victim was dropped
+fails as well. The mark is cleared when the walker accepts an initialisation of the region, and by core reset. A child
+that fails its check in a node re-MAC does not mark the region, because its old tag no longer checks under the advanced
+major counter.
 
 Page re-encryption, after a write finds minor 127: the walker waits until no committed entry of the page is in flight,
 then for each line with a non-zero minor reads the line and its MAC slot, checks it under the key ID stored in the slot,
@@ -252,11 +259,20 @@ The key store is one ``mee_sram_64x256``, addressed by key ID: bits [127:0] the 
 written and cleared by core reset.
 
 Jobs enter a queue of four. A line job is five blocks (keystream 0 to 3 and the pad) under one key; a record job is
-one pad. The scheduler starts a batch when the round units are free and the queue holds work. It takes the oldest read
-first, then the walker's jobs, then writes. It fills the three even slots, then the three odd slots, in queue order, and
+one pad. The scheduler starts a batch when the round units are free and the queue holds work. It continues the job it
+has started, then takes the oldest read, then the walker's jobs, then writes, except that a job queued through 16 batch
+starts ranks with the reads by age. It fills the three even slots, then the three odd slots, in queue order, and
 leaves a slot empty rather than put a third key in one phase. Round key 0 is the key itself. The key expander computes
 each later round key in two stages, one context per phase on each of its two datapaths, and broadcasts both contexts of
 each phase to every unit, where each slot selects its own.
+
+The age limit bounds the wait of every job, whatever traffic follows it. A job counts the batches that start while it
+is queued, and from the sixteenth on only the started job and the jobs queued before it, at most three in all, can go
+ahead of it. Their 15 blocks and its own 5 fill at most seven phases of three units, the first being the odd phase of
+that sixteenth batch. A write or a walker job therefore gets its last block at most 402 cycles after it enters the queue
+(321 cycles to that odd phase, 60 more to the seventh phase and 21 for the rounds). With two units the bound is 441
+cycles and with four it is 382. The limit lies above the queue waits of the sustained workload, so reads still go ahead
+of writes there, and a read hit on an idle engine keeps its 26 cycles.
 
 Dispatch reads the key store in cycle 0 (``key_rd_valid``, ``key_rd_id``). The core keeps that key with its ID and
 uses it for the next job with the same key ID. Any other job reads the key store again before it can start. Such a
@@ -279,7 +295,7 @@ Pending buffer
    * - header word, 1 ``mee_regfile_64x64``
      - pad, XORed with the stored tag and the hash (read); pad, then tag (write)
    * - hash key, 1 ``mee_regfile_64x64``
-     - the hash key of the entry's key, kept from the keystream to the R beats
+     - the hash key of the entry's key, written with keystream block 0
    * - flops
      - line address for the match, key ID, kind and state bits; the AXI ID and burst length are held in the NoC slave
 
@@ -288,6 +304,18 @@ entry's result is a read-modify-write of the data pair: the pair's read port is 
 write port in the next, and a holding register in each pair resolves a clash with another block's write. Other readers
 of a pair (R beats, NoC R data, d2d W data) yield to it. The buffer relies on two properties of the AES core: the blocks
 of one phase have distinct block numbers, and results reach a pair in at most two consecutive cycles of a batch.
+
+A read's R beats are accepted from the cycle in which its four keystream blocks are in, because the beats need only
+the keystream and the hash key. The pad can leave the round units one phase after keystream block 3, up to 19 cycles
+later. With two round units this happens on an idle engine, and under load it happens with two or three. The pad is
+written over the header word, so the line's MAC slot and its hash are XORed into that word only once the pad is in. A
+MAC slot beat that comes earlier waits in the buffer's MAC register, and a later MAC slot beat then waits in the d2d
+master's R register and holds the R channel. A write line is sent only when all five of its blocks are in.
+
+A write's tag and MAC slot address wait in a queue of two, which hands the MAC slot writes to the d2d master in line
+order. A line takes its queue entry when its last beat has been taken by both the d2d master and the hash. The hash
+can take all four beats while the d2d port stalls W, so the tag can come first. The free entry at the queue's tail
+then keeps it, and a line starts only while that entry is free.
 
 The d2d master holds a read line's AR back while an earlier read that has been sent still lacks its keystream, because
 memory may return bursts in any order and an R burst that cannot be accepted blocks the R channel. This adds nothing on
@@ -803,7 +831,8 @@ Timing is judged at SS with 5% derates and 27 ps of setup uncertainty, with the 
 low, as in sign-off's functional mode. The flow reads the functional SDC through ``constraints/mee_flow.sdc``,
 without that case analysis, so that the chains get their hold repair, and leaves ``scan_en`` out of setup at the
 core clock instead. The scan modes shift and
-capture at 100 MHz, and their paths from ``scan_en`` are timed in the shift mode.
+capture at 100 MHz. The shift mode leaves ``scan_en`` free, so its paths to the scan-enable pins and clock-gate test
+enables are timed there against the 410 ps budget of the south inputs.
 
 Repair at placement and on the built clock tree starts with a threshold swap (``flow/vt_swap.tcl``). Every logic cell
 on a path with less than 30 ps of slack moves from LVT to its SLVT twin, which has the same footprint, in up to four

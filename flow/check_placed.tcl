@@ -32,19 +32,16 @@ if {$unmatched > 0} {
   incr failures
 }
 
-# Unconstrained endpoints, unclocked registers, loops and generated clocks. Shift mode is left to signoff,
-# because OpenSTA passes no edge through a clock gate whose SE is held at 1.
-if {$mode eq "func"} {
-  sta::with_output_to_variable setup_log {
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-  }
-  puts $setup_log
-  if {[regexp -line {^Warning.*} $setup_log]} {
-    puts "placed: FAIL check_setup found problems in mode $mode"
-    incr failures
-  } else {
-    puts "placed: every endpoint is constrained in mode $mode"
-  }
+# Unconstrained endpoints, unclocked registers, loops and generated clocks
+sta::with_output_to_variable setup_log {
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+puts $setup_log
+if {[regexp -line {^Warning.*} $setup_log]} {
+  puts "placed: FAIL check_setup found problems in mode $mode"
+  incr failures
+} else {
+  puts "placed: every endpoint is constrained in mode $mode"
 }
 
 # Legal placement of cells and macros

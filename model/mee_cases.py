@@ -14,6 +14,10 @@ MB = 1 << 20
 BASE0 = 0x0040000000
 META0 = 0x0080000000
 
+# Keystream bound of a read hit on an idle engine, and the bound on a write's wait from AW to B among reads
+KEYSTREAM_BOUND = 26
+WRITE_WAIT_BOUND = 1000
+
 
 def setup(bench, keys=(1, 2, 3, 4), regions=((0, BASE0, META0, 2),)):
     bench.step("write keys")
@@ -358,7 +362,7 @@ def case_latency():
             bench.read(address, 1 + address % 3)
             bench.drain()
             s.wait(40)
-            s.cfg_latency()
+            s.cfg_latency(KEYSTREAM_BOUND)
     s.mark(3)
     entry_latency(bench)
     four_ways(bench)
@@ -397,7 +401,7 @@ def entry_latency(bench):
     for address in probes[1:]:
         bench.read(address, 1)
         s.wait(40)
-        s.cfg_latency()
+        s.cfg_latency(KEYSTREAM_BOUND)
     s.mem_release()
     bench.drain()
 
@@ -555,10 +559,42 @@ def case_workload():
             bench.read(address, keys[address])
         else:
             address = fresh[index // 2]
-            bench.write(address, rand.randrange(1, 7))
+            keys[address] = rand.randrange(1, 7)
+            bench.write(address, keys[address])
     bench.drain()
     s.mark(2)
+    writes_among_reads(bench, keys, fresh[128:137])
     return bench
+
+
+def writes_among_reads(bench, keys, targets):
+    """A write to another cached line after every 300 reads of a stream that keeps noc_arvalid high"""
+    s = bench.script
+    rand = bench.random
+    # Keep the stream queued 300 reads ahead, and send each write once the read before it is answered. The stream
+    # cycles through more lines than it queues ahead, so a wait on a line ends with that one read.
+    bench.step("writes among 3000 read hits")
+    s.watchdog(150000)
+    s.mem_mode(read=(0, 0), write=(0, 0))
+    lines = sorted(keys)
+    rand.shuffle(lines)
+    stream = [lines[index % len(lines)] for index in range(3000)]
+    ahead = 300
+    s.write_waits(WRITE_WAIT_BOUND)
+    for address in stream[:2 * ahead]:
+        bench.read(address, keys[address])
+    for number, target in enumerate(targets):
+        position = ahead * (number + 1)
+        s.wait_line(stream[position - 1])
+        keys[target] = rand.randrange(1, 7)
+        bench.write(target, keys[target])
+        for address in stream[position + ahead:position + 2 * ahead]:
+            bench.read(address, keys[address])
+    bench.drain()
+    s.write_waits_end()
+    for target in targets:
+        bench.read(target, keys[target])
+    bench.drain()
 
 
 BASE1 = 0x0001000000
@@ -579,10 +615,10 @@ class Distractors:
         self.next[target] = start + count
         return [BASE1 + 256 * KB * choices[(start + i) % len(choices)] + 4 * KB * target for i in range(count)]
 
-    def evict(self, target, count=8):
+    def evict(self, target, count=8, flags=0):
         """Push every resident block out of a set with a run of misses"""
         for page in self.pages(target, count):
-            self.bench.read(page + 64 * (count % 64), 1)
+            self.bench.read(page + 64 * (count % 64), 1, flags=flags)
 
 
 def big_setup(bench, keys=(1, 2, 3, 4)):
@@ -1150,24 +1186,6 @@ def case_evict():
     bench.drain()
     s.cfg_read(region_register(1, ROOT_LO), engine.regions[1].root)
 
-    bench.step("SLVERR on B of a write-back")
-    victim_set, victim_t = 12, 24
-    victim = BASE1 + 256 * KB * victim_t + 4 * KB * victim_set
-    bench.write(victim, 4)
-    bench.drain()
-    s.mem_error(engine.regions[1].record_address(0, victim_t * 64 + victim_set), "B")
-    distractors.evict(victim_set)
-    bench.drain()
-    s.cfg_read(IRQ_STATUS, model.META_WRITE_ERROR, model.META_WRITE_ERROR)
-    s.cfg_write(IRQ_STATUS, 0xFF)
-    engine.irq_status = 0
-    engine.fill_fails.add((1, victim_t * 64 + victim_set))
-    bench.read(victim, 4)
-    bench.drain()
-    s.cfg_read(IRQ_STATUS, model.FILL_FAIL, model.FILL_FAIL)
-    s.cfg_write(IRQ_STATUS, 0xFF)
-    engine.irq_status = 0
-
     bench.step("random traffic over both regions")
     s.noc_mode(gaps=True, w_early=True, random_ready=True)
     s.mem_mode(reorder=True, random_ready=True, read=(0, 20), write=(0, 40))
@@ -1224,7 +1242,89 @@ def case_evict():
     for address in misses:
         bench.read(address + 64 * 63, 2)
     bench.drain()
+    top_record_error(bench, distractors)
+    write_back_b_error(bench, distractors)
     return bench
+
+
+def write_back_b_error(bench, distractors):
+    """d2d SLVERR on the B of a write-back in region 1"""
+    s = bench.script
+    engine = bench.engine
+    # The misses queued behind the failing write-back may be refused along with the rest of the region, so their
+    # response is not judged. This step comes last, because region 1 is not initialised again.
+    bench.step("SLVERR on B of a write-back")
+    s.mem_mode(reorder=True, read=(1, 6), write=(30, 60))
+    victim_set, victim_t = 12, 24
+    victim = BASE1 + 256 * KB * victim_t + 4 * KB * victim_set
+    bench.write(victim, 4)
+    bench.drain()
+    s.mem_error(engine.regions[1].record_address(0, victim_t * 64 + victim_set), "B")
+    distractors.evict(victim_set, flags=F_ANY_RESP)
+    bench.drain()
+    s.cfg_read(IRQ_STATUS, model.META_WRITE_ERROR, model.META_WRITE_ERROR)
+    s.cfg_write(IRQ_STATUS, 0xFF)
+    engine.irq_status = 0
+    engine.fill_fails.add((1, victim_t * 64 + victim_set))
+    bench.read(victim, 4)
+    bench.drain()
+    s.cfg_read(IRQ_STATUS, model.FILL_FAIL, model.FILL_FAIL)
+    s.cfg_write(IRQ_STATUS, 0xFF)
+    engine.irq_status = 0
+
+
+def top_record_error(bench, distractors):
+    """d2d SLVERR on the top record that a write-back fetches, then the region initialised again"""
+    s = bench.script
+    engine = bench.engine
+    region = engine.regions[0]
+    page_number = 12
+    page = [line_address(BASE0, page_number, line) for line in range(5)]
+    other = line_address(BASE0, 40, 3)
+
+    # Push region 0's top block (set 21) out with misses of region 1 first, so that the write-back of page 12 finds
+    # no cached ancestor and fetches the top record. After the error the page block's fill must fail until the region
+    # is initialised again, because its record in memory still holds the counters from before the writes.
+    bench.step("SLVERR on the top record fetched for a write-back")
+    s.mem_mode(read=(1, 6), write=(1, 6))
+    for address in page:
+        bench.write(address, 1)
+    bench.drain()
+    distractors.evict(21)
+    bench.drain()
+    s.mem_error(region.record_address(1, 0), "R")
+    distractors.evict(page_number)
+    bench.drain()
+    s.cfg_read(IRQ_STATUS, model.META_WRITE_ERROR, model.META_WRITE_ERROR)
+    s.cfg_write(IRQ_STATUS, 0xFF)
+    engine.irq_status = 0
+    engine.fill_fails.add((0, page_number))
+    bench.read(page[1], 1)
+    bench.drain()
+    bench.check_irq_status()
+    bench.write(page[0], 1)
+    bench.drain()
+    bench.check_irq_status()
+    bench.read(page[1], 1)
+    bench.drain()
+    bench.check_irq_status()
+
+    # Region 0's root counter and records are not checked here, because refusing the block may advance them
+    bench.step("region 0 initialised again after the error")
+    s.cfg_write(INIT_CONTROL, 0 | 1 << 31)
+    s.cfg_poll(region_register(0, CONFIG), 1 << 9, 1 << 9)
+    engine.initialise(0)
+    bench.check_irq_status()
+    for address in page + [other]:
+        bench.read(address, 2)
+    for address in page + [other]:
+        bench.write(address, 2)
+    bench.drain()
+    for address in page + [other]:
+        bench.read(address, 2)
+    bench.drain()
+    bench.check_line(page[0])
+    bench.check_irq_status()
 
 
 def mixed_traffic(bench, lines, count, key_ids, keys=None):
@@ -1450,7 +1550,47 @@ def case_random():
     for address in lines:
         bench.read(address, keys.get(address, 1))
     bench.drain()
+    write_stalls(bench, lines, keys)
     return bench
+
+
+def write_stalls(bench, lines, keys):
+    """Writes while memory holds W after one beat of a line, then while it takes W in 30% of cycles"""
+    s = bench.script
+    rand = bench.random
+    s.noc_mode()
+    page = [line_address(BASE0, 63, line) for line in range(64)]
+    bench.read(page[63], 1)
+    bench.drain()
+
+    # write one line at a time, with AW, B and AR answered at once
+    bench.step("memory holds W after one beat of a line")
+    stalls = [(beat, cycles) for beat in range(4) for cycles in (1, 8, 14, 15, 16, 17, 24, 40)]
+    for index, stall in enumerate(stalls):
+        s.mem_mode(read=(0, 0), write=(0, 0), w_stall=stall)
+        keys[page[index]] = rand.randrange(1, 6)
+        bench.write(page[index], keys[page[index]])
+        bench.drain()
+    s.mem_mode(read=(0, 0), write=(0, 0))
+    for address in page[:len(stalls)]:
+        bench.read(address, keys[address])
+    bench.drain()
+    bench.check_line(page[0])
+
+    bench.step("memory takes W in 30% of cycles")
+    s.mem_mode(read=(0, 0), write=(0, 0), w_ready=30)
+    for index in range(300):
+        address = rand.choice(lines)
+        keys[address] = rand.randrange(1, 6)
+        bench.write(address, keys[address])
+        if index % 100 == 99:
+            bench.step("%d writes issued" % (index + 1))
+    bench.drain()
+    s.mem_mode(read=(0, 0), write=(0, 0))
+    for address in lines:
+        bench.read(address, keys.get(address, 1))
+    bench.drain()
+    bench.check_irq_status()
 
 
 CASES = {

@@ -107,9 +107,10 @@ class Script:
     def noc_mode(self, gaps=False, w_early=False, random_ready=False, ar_gap=0):
         self.word(OP_NOC_MODE, arg0=int(gaps) | int(w_early) << 1 | int(random_ready) << 2 | ar_gap << 8)
 
-    def mem_mode(self, reorder=False, random_ready=False, read=(2, 2), write=(2, 2)):
-        self.word(OP_MEM_MODE, arg0=int(reorder) | int(random_ready) << 1, arg1=read[0] | read[1] << 16,
-                  data=write[0] | write[1] << 16)
+    def mem_mode(self, reorder=False, random_ready=False, read=(2, 2), write=(2, 2), w_ready=0, w_stall=(0, 0)):
+        """w_ready takes W in that percentage of cycles; w_stall=(beat, cycles) holds W after that beat of a line"""
+        arg0 = int(reorder) | int(random_ready) << 1 | w_ready << 8 | w_stall[0] << 16 | w_stall[1] << 24
+        self.word(OP_MEM_MODE, arg0=arg0, arg1=read[0] | read[1] << 16, data=write[0] | write[1] << 16)
 
     def watchdog(self, cycles):
         self.word(OP_WATCHDOG, arg0=cycles)
@@ -126,8 +127,8 @@ class Script:
     def cfg_poll(self, offset, expect, mask, polls=100000):
         self.word(OP_CFG_POLL, addr=offset, arg0=expect, arg1=mask, data=polls)
 
-    def cfg_latency(self):
-        self.word(OP_CFG_LATENCY)
+    def cfg_latency(self, bound=0):
+        self.word(OP_CFG_LATENCY, arg0=bound)
 
     def cfg_save(self, offset, slot):
         self.word(OP_CFG_SAVE, addr=offset, arg0=slot)
@@ -185,6 +186,13 @@ class Script:
 
     def mark(self, what):
         self.word(OP_MARK, arg0=what)
+
+    def write_waits(self, bound):
+        """Check every write's wait from AW to B against the bound until write_waits_end"""
+        self.word(OP_MARK, arg0=5, arg1=bound)
+
+    def write_waits_end(self):
+        self.word(OP_MARK, arg0=6)
 
     def end(self):
         self.word(OP_END)

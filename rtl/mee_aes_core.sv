@@ -41,6 +41,8 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
   localparam int CANDIDATES = ENTRIES + 1;
   localparam int BYPASS = ENTRIES;
   localparam int BATCH_CYCLES = 20;
+  localparam int PATIENCE = 16;
+  localparam int WAIT_BITS = $clog2(PATIENCE);
 
   // Key store and read pipeline
 
@@ -178,7 +180,7 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
 
   logic [ENTRIES-1:0]        entry_valid;
   logic [ENTRIES-1:0]        entry_port;
-  logic [ENTRIES-1:0]        entry_write;
+  logic [ENTRIES-1:0][1:0]   entry_class;
   logic [ENTRIES-1:0]        entry_record;
   logic [ENTRIES-1:0][5:0]   entry_tag;
   logic [ENTRIES-1:0][5:0]   entry_key_id;
@@ -189,6 +191,7 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
   logic [ENTRIES-1:0][31:0]  entry_sub_word;
   logic [ENTRIES-1:0][2:0]   entry_next;
   logic [ENTRIES*ENTRIES-1:0] entry_older;
+  logic [ENTRIES-1:0][WAIT_BITS-1:0] entry_wait;
 
   logic [2:0]  prefetch_history;
   logic [2:0]  occupancy;
@@ -341,12 +344,8 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
       candidate_sub_word[e] = entry_sub_word[e];
       if (entry_next[e] != 3'd0) begin
         candidate_class[e] = 2'd0;
-      end else if (entry_port[e]) begin
-        candidate_class[e] = 2'd2;
-      end else if (entry_write[e]) begin
-        candidate_class[e] = 2'd3;
       end else begin
-        candidate_class[e] = 2'd1;
+        candidate_class[e] = entry_class[e];
       end
     end
     candidate_eligible[BYPASS] = ja_valid && ja_key_match;
@@ -537,7 +536,6 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
     for (int e = 0; e < ENTRIES; e++) begin
       if (allocate_a[e]) begin
         entry_port[e] <= 1'b0;
-        entry_write[e] <= ja_write;
         entry_record[e] <= ja_kind == 2'd2;
         entry_tag[e] <= ja_tag;
         entry_key_id[e] <= ja_key;
@@ -547,7 +545,6 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
         entry_sub_word[e] <= held_sub_word;
       end else if (allocate_b[e]) begin
         entry_port[e] <= 1'b1;
-        entry_write[e] <= 1'b0;
         entry_record[e] <= jb_kind == 2'd2;
         entry_tag[e] <= jb_tag;
         entry_key_id[e] <= jb_key;
@@ -560,6 +557,25 @@ module mee_aes_core #(parameter int ROUND_UNITS = 3) (
         entry_aes_key[e] <= held_aes_key;
         entry_hash_key[e] <= held_hash_key;
         entry_sub_word[e] <= held_sub_word;
+      end
+    end
+  end
+
+  // Move a port B job or a write into the read class once it has waited through PATIENCE batch starts, so that a
+  // stream of reads cannot hold it back. The class is kept in flops to keep its decode off the ranking path.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (allocate_a[e]) begin
+        entry_class[e] <= ja_write ? 2'd3 : 2'd1;
+        entry_wait[e] <= '0;
+      end else if (allocate_b[e]) begin
+        entry_class[e] <= 2'd2;
+        entry_wait[e] <= '0;
+      end else if (fill_even && entry_valid[e] && entry_class[e] != 2'd1) begin
+        entry_wait[e] <= entry_wait[e] + WAIT_BITS'(1);
+        if (entry_wait[e] == WAIT_BITS'(PATIENCE - 1)) begin
+          entry_class[e] <= 2'd1;
+        end
       end
     end
   end

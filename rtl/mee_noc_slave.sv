@@ -125,6 +125,7 @@ module mee_noc_slave #(
   logic         aw_handshake;
   logic         write_issue;
   logic         ar_held;
+  logic         write_turn;
   logic [39:0]  held_addr;
   logic [5:0]   held_key;
   logic [5:0]   held_entry;
@@ -306,10 +307,11 @@ module mee_noc_slave #(
     end
   end
 
-  // Accept an AR whenever the hold register is free. The read goes to dispatch in its handshake cycle when no held
-  // read or finished write waits and dispatch is ready, and waits in the hold register otherwise.
+  // Accept an AR whenever the hold register is free and no write has the turn. The read goes to dispatch in its
+  // handshake cycle when no held read or finished write waits and dispatch is ready, and waits in the hold register
+  // otherwise.
   assign ar_can       = active && read_cand_ok && !ctl_quiesce && read_credit != READ_BITS'(READ_DEPTH)
-                        && bad_count < 3'd3 && !ar_held;
+                        && bad_count < 3'd3 && !ar_held && !write_turn;
   assign noc_arready  = ar_can;
   assign ar_handshake = noc_arvalid && ar_can;
   assign req_ar_valid = ar_handshake;
@@ -332,6 +334,18 @@ module mee_noc_slave #(
       ar_held <= !req_ready;
     end else begin
       ar_held <= ar_handshake && (req_queued || !req_ready);
+    end
+  end
+
+  // Close AR from the release of a read held over a waiting write until a write issues. Without the turn the next AR
+  // refills the hold register in that cycle and goes first again, so a steady read stream starves the write queue.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_turn <= 1'b0;
+    end else if (write_turn) begin
+      write_turn <= !write_issue;
+    end else begin
+      write_turn <= ar_held && wq_count != '0;
     end
   end
 

@@ -126,6 +126,7 @@ module mee_pending_buffer #(
   logic [63:0] b_mac_seen;
   logic [63:0] write_fail;
   logic [63:0] read_out;
+  logic [63:0] keystream_done;
   logic [63:0] stream_done;
 
   // register file ports
@@ -267,6 +268,7 @@ module mee_pending_buffer #(
   logic                  w_d2d_take;
   logic                  w_beat_free;
   logic                  w_finish;
+  logic                  w_tag_arrive;
 
   logic                  mq_valid [2];
   logic [5:0]            mq_entry [2];
@@ -301,7 +303,7 @@ module mee_pending_buffer #(
           lane_write[j] = lane_write[j] | is_write[res_tag[6*l +: 6]];
           lane_entry[j] = lane_entry[j] | res_tag[6*l +: 6];
           lane_data[j]  = lane_data[j] | res_data[128*l +: 128];
-          if (j == 4) begin
+          if (j == 0) begin
             lane_hkey = lane_hkey | res_hkey[64*l +: 64];
           end
         end
@@ -405,9 +407,9 @@ module mee_pending_buffer #(
     .ren (head_ren), .raddr (head_raddr), .rdata (head_rdata)
   );
 
-  // hash key of the entry's key ID, written with the pad
+  // hash key of the entry's key ID, written with keystream block 0
   mee_regfile_64x64 u_pend_head_1 (
-    .clk (clk), .wen (lane_valid[4]), .waddr (lane_entry[4]), .wdata (lane_hkey), .wmask ({64{1'b1}}),
+    .clk (clk), .wen (lane_valid[0]), .waddr (lane_entry[0]), .wdata (lane_hkey), .wmask ({64{1'b1}}),
     .ren (hkey_ren), .raddr (hkey_raddr), .rdata (hkey_rdata)
   );
 
@@ -449,17 +451,18 @@ module mee_pending_buffer #(
     end
   end
 
-  // Accept a read's beats from the cycle its keystream is complete. The lanes are
+  // Accept a read's beats from the cycle its four keystream blocks are in. The beats
+  // need no pad, which can leave up to 19 cycles after keystream block 3. The lanes are
   // decoded here without the read or write lookup, because only read entries wait
   // for beats. A block that meets the pair register's write counts a cycle later.
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      logic [4:0] arriving;
+      logic [3:0] arriving;
       arriving = '0;
       for (int l = 0; l < ROUND_UNITS; l++) begin
-        for (int b = 0; b < 5; b++) begin
+        for (int b = 0; b < 4; b++) begin
           if (res_valid[l] && !res_port[l] && res_tag[6*l +: 6] == 6'(e) && res_block[3*l +: 3] == 3'(b)
-              && (b == 4 || !rmw_valid[b % 4])) begin
+              && !rmw_valid[b]) begin
             arriving[b] = 1'b1;
           end
         end
@@ -469,12 +472,13 @@ module mee_pending_buffer #(
           arriving[j] = 1'b1;
         end
       end
-      r_entry_ok[e]  = read_wait[e] && &(stream[e] | arriving);
-      stream_done[e] = &stream[e];
+      r_entry_ok[e]     = read_wait[e] && &(stream[e][3:0] | arriving);
+      keystream_done[e] = &stream[e][3:0];
+      stream_done[e]    = &stream[e];
     end
   end
 
-  assign rq_hold = |(read_out & read_wait & ~stream_done);
+  assign rq_hold = |(read_out & read_wait & ~keystream_done);
 
   // Take a data beat with its keystream read, then XOR the keystream in and queue
   // the ciphertext for the hash from the stage register.
@@ -606,13 +610,16 @@ module mee_pending_buffer #(
   assign ph_tag   = r_hash_valid ? {1'b0, cq_entry[cq_head]} : {1'b1, w_entry};
   assign ph_key   = r_hash_valid ? r_key : w_key;
 
-  // queue the header operations
+  // Queue the header operations. The pad is written over the header word, so a
+  // read's MAC slot and hash wait until its pad is in. A write's pad is always in.
   assign done_entry         = done_tag[5:0];
   assign op_done_kind_write = done_tag[6];
-  assign done_blocked = !done_tag[6] && ((r_stage_valid && r_stage_entry == done_entry)
+  assign done_blocked = !done_tag[6] && (!stream[done_entry][4]
+                        || (r_stage_valid && r_stage_entry == done_entry)
                         || (r_back_valid && r_back_entry == done_entry)
                         || (r_data_beat && r_entry == done_entry));
-  assign mac_blocked  = (r_stage_valid && r_stage_entry == mac_entry)
+  assign mac_blocked  = !stream[mac_entry][4]
+                        || (r_stage_valid && r_stage_entry == mac_entry)
                         || (r_back_valid && r_back_entry == mac_entry)
                         || (r_data_beat && r_entry == mac_entry);
   assign take_done    = done_valid && !op_valid && !op_hold_valid && !done_blocked;
@@ -736,6 +743,7 @@ module mee_pending_buffer #(
   assign w_d2d_take     = w_beat_valid && w_beat_d2d && w_line_sent && db_ready;
   assign w_beat_free    = w_beat_valid && (!w_beat_d2d || w_d2d_take) && (!w_beat_hash || w_hash_take);
   assign w_finish       = w_beat_free && w_beat_last;
+  assign w_tag_arrive   = op_valid && op_kind == OP_TAG && w_active && op_entry == w_entry;
   assign wf_pop         = w_start || (!w_active && wf_count != '0 && wf_error[wf_head]);
 
 
@@ -836,8 +844,14 @@ module mee_pending_buffer #(
         mq_entry[mq_tail]  <= w_entry;
         mq_mac[mq_tail]    <= w_mac;
         mq_key[mq_tail]    <= key[w_entry];
-        mq_tagged[mq_tail] <= 1'b0;
         mq_tail            <= !mq_tail;
+      end
+
+      // The hash can take all four beats while the d2d port stalls W, so the tag
+      // can come before its line finishes. The free slot at the tail keeps it.
+      if (w_tag_arrive) begin
+        mq_tagged[mq_tail] <= 1'b1;
+        mq_tag[mq_tail]    <= op_result;
       end
       for (int i = 0; i < 2; i++) begin
         if (op_valid && op_kind == OP_TAG && mq_valid[i] && !mq_tagged[i] && mq_entry[i] == op_entry) begin
@@ -846,8 +860,9 @@ module mee_pending_buffer #(
         end
       end
       if (mc_valid && mc_ready) begin
-        mq_valid[mq_head] <= 1'b0;
-        mq_head           <= !mq_head;
+        mq_valid[mq_head]  <= 1'b0;
+        mq_tagged[mq_head] <= 1'b0;
+        mq_head            <= !mq_head;
       end
       mq_count <= mq_count + 2'(w_finish) - 2'(mc_valid && mc_ready);
     end
@@ -1013,7 +1028,7 @@ module mee_pending_buffer #(
   assign nr_data = pair_rdata[nr_pair];
 
   // time the sampled read from its AR handshake, three cycles before commit
-  assign latency_valid = sampling && stream_done[sample_entry];
+  assign latency_valid = sampling && keystream_done[sample_entry];
   assign latency_value = lat_count;
 
   always_ff @(posedge clk) begin

@@ -386,6 +386,9 @@ module mee_tree_walker #(
   logic           line_error;
   logic           remac_active;
 
+  // regions that have lost a write-back since their initialisation
+  logic [7:0]     region_lost;
+
   // victim
   logic [27:0]    victim_tag;
   logic [5:0]     victim_set;
@@ -657,6 +660,7 @@ module mee_tree_walker #(
       return_state           <= IDLE;
       job                    <= JOB_FILL;
       remac_active           <= 1'b0;
+      region_lost            <= '0;
       aes_apply              <= 1'b0;
       shadow_valid           <= 1'b0;
       root_wr_valid          <= 1'b0;
@@ -728,16 +732,20 @@ module mee_tree_walker #(
                 event_page_overflow <= 1'b1;
                 overflow_page       <= wk_addr[39:12];
                 state               <= PAGE_WAIT;
+              end else if (region_lost[wk_region]) begin
+                job   <= JOB_FILL;
+                state <= FILL_FAIL;
               end else begin
                 job   <= JOB_FILL;
                 state <= FILL_LOOKUP;
               end
             end else if (init_valid) begin
-              job        <= JOB_INIT;
-              ctx_region <= init_region;
-              ctx_depth  <= depth_of(region_levels, init_region);
-              ctx_meta   <= region_meta[28*init_region +: 28];
-              state      <= INIT_INVALIDATE;
+              job                      <= JOB_INIT;
+              ctx_region               <= init_region;
+              ctx_depth                <= depth_of(region_levels, init_region);
+              ctx_meta                 <= region_meta[28*init_region +: 28];
+              region_lost[init_region] <= 1'b0;
+              state                    <= INIT_INVALIDATE;
             end
           end
 
@@ -803,12 +811,17 @@ module mee_tree_walker #(
             end
           end
 
+          // End the write-back at a failed record or slot write.
           WRITE_RESPONSE: begin
             if (wd_b_valid) begin
-              if (wd_b_resp != 2'b00) begin
-                event_meta_write_error <= 1'b1;
+              if (wd_b_resp != 2'b00 && job == JOB_FILL) begin
+                state <= EVICT_FAIL;
+              end else begin
+                if (wd_b_resp != 2'b00) begin
+                  event_meta_write_error <= 1'b1;
+                end
+                state <= return_state;
               end
-              state <= return_state;
             end
           end
 
@@ -956,7 +969,9 @@ module mee_tree_walker #(
             ctx_depth  <= depth_of(region_levels, fill_region);
             ctx_meta   <= region_meta[28*fill_region +: 28];
             look_level <= 3'd1;
-            if (fetch_level == 2'd0) begin
+            if (region_lost[fill_region]) begin
+              state <= FILL_FAIL;
+            end else if (fetch_level == 2'd0) begin
               state <= FILL_END;
             end else begin
               state <= FILL_LOOKUP;
@@ -1136,10 +1151,16 @@ module mee_tree_walker #(
             end
           end
 
-          // A record above the victim failed its check, so the victim is dropped.
+          // Drop the victim with every cached block of its region, and fail the region's fills until it is
+          // initialised again, because its records in memory may still check under counters older than the lost ones.
           EVICT_FAIL: begin
-            event_meta_write_error <= 1'b1;
-            state                  <= FILL_RESUME;
+            event_meta_write_error  <= 1'b1;
+            region_lost[ctx_region] <= 1'b1;
+            remac_active            <= 1'b0;
+            request_op              <= OP_INVALIDATE;
+            request_tag             <= {1'b0, ctx_region, 24'd0};
+            state                   <= MT_REQUEST;
+            return_state            <= FILL_RESUME;
           end
 
           // retag the 64 children of node_level

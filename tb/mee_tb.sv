@@ -313,6 +313,7 @@ module mee_tb;
   request_t aw_queue[$];
   request_t w_queue[$];
   request_t b_expect[$];
+  longint   aw_cycles[$];
   int       reads_issued = 0;
   int       reads_done = 0;
   int       writes_issued = 0;
@@ -327,6 +328,11 @@ module mee_tb;
   int       aw_accepted = 0;
   int       w_started = 0;
   logic     init_running [int];
+
+  // Write waits from AW to B, checked against a bound while it is set
+  longint   write_wait_bound = 0;
+  longint   write_wait_max = 0;
+  int       write_waits = 0;
 
   // NoC master settings
   logic     noc_random_gaps = 1'b0;
@@ -353,6 +359,7 @@ module mee_tb;
     aw_queue.delete();
     w_queue.delete();
     b_expect.delete();
+    aw_cycles.delete();
     line_busy.delete();
     shadow.delete();
     no_d2d.delete();
@@ -508,6 +515,7 @@ module mee_tb;
     end else begin
       if (noc_awvalid && noc_awready) begin
         b_expect.push_back(aw_current);
+        aw_cycles.push_back(cycle);
         aw_accepted++;
         last_response = cycle;
         if (trace) $display("cycle %0d: NoC AW %h id %h (command %0d)", cycle, aw_current.addr, aw_current.id,
@@ -586,7 +594,17 @@ module mee_tb;
           fail($sformatf("B response with no write outstanding (bid %h)", noc_bid));
         end else begin
           request_t expect_write;
+          longint   waited;
           expect_write = b_expect.pop_front();
+          waited = cycle - aw_cycles.pop_front();
+          if (write_wait_bound > 0) begin
+            write_waits++;
+            if (waited > write_wait_max) write_wait_max = waited;
+            if (waited > write_wait_bound) begin
+              fail($sformatf("write %0d addr %h: B %0d cycles after its AW, bound %0d", expect_write.index,
+                             expect_write.addr, waited, write_wait_bound));
+            end
+          end
           if (trace) $display("cycle %0d: NoC B %h resp %0d", cycle, expect_write.addr, noc_bresp);
           if (noc_bid !== expect_write.id) begin
             fail($sformatf("write %0d addr %h: bid %h, expected %h", expect_write.index, expect_write.addr,
@@ -634,6 +652,9 @@ module mee_tb;
   logic [39:0]  saved_addr [int];
   logic         mem_reorder = 1'b0;
   logic         mem_random_ready = 1'b0;
+  int           mem_w_percent = 0;
+  int           mem_w_stall_beat = 0;
+  int           mem_w_stall_cycles = 0;
   int           mem_read_min = 2;
   int           mem_read_max = 2;
   int           mem_write_min = 2;
@@ -806,9 +827,16 @@ module mee_tb;
   // A write reaches memory only at its B handshake, so a read that the engine sends before that B returns
   // the old data, as AXI allows.
   int     w_in_beat = 0;
+  int     w_hold_left = 0;
   logic   b_active = 1'b0;
   int     b_pick = 0;
   burst_t b_burst;
+
+  // W beats follow the AW order, so the burst in progress is the oldest AW whose beats have not all come.
+  function automatic logic w_data_line();
+    if (write_bursts.size() <= write_data.size()) return 1'b0;
+    return write_bursts[write_data.size()].id[7:6] == 2'b00;
+  endfunction
 
   always @(posedge clk) begin
     if (in_core_reset()) begin
@@ -821,6 +849,7 @@ module mee_tb;
       write_beats.delete();
       responses.delete();
       w_in_beat = 0;
+      w_hold_left = 0;
     end else begin
       if (d2d_awvalid && d2d_awready) begin
         burst_t accepted;
@@ -839,6 +868,9 @@ module mee_tb;
       if (d2d_wvalid && d2d_wready) begin
         if (d2d_wstrb !== 16'hFFFF) fail($sformatf("d2d W beat %0d: strobes %h", w_in_beat, d2d_wstrb));
         if (w_in_beat < 5) w_collect[128 * w_in_beat +: 128] = d2d_wdata;
+        if (mem_w_stall_cycles > 0 && w_in_beat == mem_w_stall_beat && w_data_line()) begin
+          w_hold_left = mem_w_stall_cycles;
+        end
         if (d2d_wlast) begin
           write_data.push_back(w_collect);
           write_beats.push_back(w_in_beat + 1);
@@ -885,7 +917,16 @@ module mee_tb;
         d2d_bvalid <= 1'b0;
       end
       d2d_awready <= mem_random_ready ? ($urandom % 4 != 0) : 1'b1;
-      d2d_wready <= mem_random_ready ? ($urandom % 4 != 0) : 1'b1;
+
+      // hold W after the chosen beat of a data line, or take W in a share of the cycles
+      if (w_hold_left > 0) begin
+        d2d_wready <= 1'b0;
+        w_hold_left--;
+      end else if (mem_w_percent > 0) begin
+        d2d_wready <= ($urandom % 100) < mem_w_percent;
+      end else begin
+        d2d_wready <= mem_random_ready ? ($urandom % 4 != 0) : 1'b1;
+      end
     end
   end
 
@@ -1342,9 +1383,14 @@ module mee_tb;
         noc_ar_gap = int'(arg0[15:8]);
       end
 
+      // W is taken in a share of the cycles (percent, 0 for the usual pattern), or held after one beat of every
+      // data line.
       OP_MEM_MODE: begin
         mem_reorder = arg0[0];
         mem_random_ready = arg0[1];
+        mem_w_percent = int'(arg0[15:8]);
+        mem_w_stall_beat = int'(arg0[23:16]);
+        mem_w_stall_cycles = int'(arg0[31:24]);
         mem_read_min = int'(arg1[15:0]);
         mem_read_max = int'(arg1[31:16]);
         mem_write_min = int'(word[15:0]);
@@ -1410,6 +1456,7 @@ module mee_tb;
         if (last_latency < 0 || int'(value[7:0]) != last_latency) begin
           fail($sformatf("LATENCY %0d, measured %0d", value[7:0], last_latency));
         end
+        if (arg0 != 0 && value[7:0] > arg0) fail($sformatf("LATENCY %0d, bound %0d", value[7:0], arg0));
       end
 
       OP_CFG_SAVE: begin
@@ -1565,6 +1612,17 @@ module mee_tb;
             else fail("no read latency measured");
           end
           4: latency_max = 0;
+          5: begin
+            write_wait_bound = longint'(arg1);
+            write_wait_max = 0;
+            write_waits = 0;
+          end
+          6: begin
+            $display("cycle %0d: largest wait from AW to B %0d cycles over %0d writes, bound %0d", cycle,
+                     write_wait_max, write_waits, write_wait_bound);
+            if (write_waits == 0) fail("no write answered while the wait bound was set");
+            write_wait_bound = 0;
+          end
           default: ;
         endcase
       end

@@ -349,6 +349,13 @@ long long idle_cycle(int block) {
   return 24 + phase % 2 + 20 * (phase / 2);
 }
 
+// A job ranks with the reads from the odd phase of its sixteenth batch (cycle 321), its 5 blocks and the 15 of the
+// three jobs ahead fill whole phases from there, and the last block leaves 21 cycles after its phase is filled.
+long long wait_bound() {
+  int phases = (20 + kUnits - 1) / kUnits;
+  return 320 + 20 * (phases / 2) + phases % 2 + 21;
+}
+
 int check_known_answer() {
   Block key, plain, expect;
   for (int i = 0; i < 16; i++) {
@@ -534,6 +541,41 @@ int main(int argc, char** argv) {
     std::printf("  cycles per line %.2f over %d lines, bound %.2f\n", cycles, lines - warm, bound);
     report(mix ? "rate_mixed" : "rate_reads", bench.errors() == start_errors && cycles > 0 && cycles <= bound);
   }
+
+  // keep port A full of reads, with writes and walker jobs among them
+  std::printf("writes and walker jobs among back-to-back reads\n");
+  start_errors = bench.errors();
+  bench.finished.clear();
+  {
+    int issued = 0;
+    int offered = 0;
+    for (int n = 0; n < 8000; n++) {
+      bench.begin_cycle();
+      auto& random = bench.random();
+      // Hold port A back while a walker job waits, as dispatch does while the walker is busy.
+      if (bench.ja_ready() && bench.jb_free()) {
+        int id = 1 + static_cast<int>(random() % 63);
+        if (bench.issue_a(bench.make_job(0, issued % 20 == 19, false, id), id)) issued++;
+      }
+      if (bench.jb_free() && random() % 1000 < 3) {
+        bench.offer_b(bench.make_job(1, false, random() % 2, static_cast<int>(random() % 64)));
+        offered++;
+      }
+      bench.end_cycle();
+    }
+    bench.drain(2000);
+    long long longest[3] = {0, 0, 0};
+    for (const auto& job : bench.finished) {
+      int kind = job->port ? 2 : (job->write ? 1 : 0);
+      if (job->done - job->presented > longest[kind]) longest[kind] = job->done - job->presented;
+    }
+    std::printf("  %d port A and %d port B jobs, %zu finished\n", issued, offered, bench.finished.size());
+    std::printf("  longest wait from the queue to the last block: read %lld, write %lld, port B %lld, bound %lld\n",
+                longest[0], longest[1], longest[2], wait_bound());
+    if (static_cast<int>(bench.finished.size()) != issued + offered) bench.error("jobs lost");
+    if (longest[1] > wait_bound() || longest[2] > wait_bound()) bench.error("a job waited past the bound");
+  }
+  report("starvation", bench.errors() == start_errors);
 
   // reset in mid-traffic and serve jobs again
   std::printf("reset in mid-traffic\n");

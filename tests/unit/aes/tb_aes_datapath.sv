@@ -7,8 +7,9 @@ module tb_aes_datapath;
   localparam logic [127:0] CIPHER = 128'h69c4e0d86a7b0430d8cdb78070b4c55a;
 
   logic              clk = 1'b0;
+  logic              rst_n = 1'b0;
   logic              load = 1'b0;
-  logic              start = 1'b0;
+  logic              start_next = 1'b0;
   logic              last = 1'b0;
   logic [3:0]        round = '0;
   logic [31:0]       rotated;
@@ -43,9 +44,10 @@ module tb_aes_datapath;
 
   mee_aes_round u_round (
     .clk          (clk),
+    .rst_n        (rst_n),
     .load_block   (PLAIN ^ KEY),
     .load_context (1'b0),
-    .start        (start),
+    .start_next   (start_next),
     .last         (last),
     .round_key_0  (round_key[0]),
     .round_key_1  (round_key[1]),
@@ -59,9 +61,10 @@ module tb_aes_datapath;
     $display("aes datapath: FIPS-197 C.1 key and plaintext");
     @(posedge clk);
     #0.1;
+    rst_n = 1'b1;
     for (cycle = 0; cycle <= 20; cycle = cycle + 1) begin
       load = cycle == 0;
-      start = cycle == 1;
+      start_next = cycle == 0;
       last = cycle == 20;
       round = 4'((cycle + 1) / 2);
       @(posedge clk);

@@ -338,6 +338,7 @@ module walk_tb;
   // d2d memory: 16-byte words
   logic [127:0] mem [logic [35:0]];
   logic [39:0]  error_addr = '1;
+  logic [39:0]  write_error_addr = '1;
   int           reads = 0;
   int           writes = 0;
   int           slot_writes = 0;
@@ -433,7 +434,7 @@ module walk_tb;
     if (write_busy && write_data_done) begin
       if (b_wait == 0) begin
         wd_b_valid <= 1'b1;
-        wd_b_resp <= 2'b00;
+        wd_b_resp <= (write_addr == write_error_addr) ? 2'b10 : 2'b00;
         write_busy <= 0;
         write_data_done <= 0;
       end else begin
@@ -991,6 +992,115 @@ module walk_tb;
     expect_true(cache_find(4, 1, victim) < 0, "write-back installs nothing");
   endtask
 
+  task automatic run_init(input int r);
+    int start;
+    start = cycle;
+    @(negedge clk);
+    init_region = 3'(r);
+    init_valid = 1'b1;
+    #0.1;
+    while (!init_accept) begin
+      @(negedge clk);
+      #0.1;
+    end
+    @(negedge clk);
+    init_valid = 1'b0;
+    while (!init_done && cycle - start < 100000) @(negedge clk);
+    expect_true(init_done, "initialisation timed out");
+    repeat (8) @(posedge clk);
+  endtask
+
+  // Fill one set with clean blocks of region 6 and put a dirty block of another region in way 2.
+  task automatic place_victim(input logic [5:0] set, input logic [27:0] tag, input logic [511:0] data);
+    for (int v = 0; v < 4; v++) begin
+      cache_valid[set][v] = 1;
+      cache_dirty[set][v] = 0;
+      cache_tags[set][v] = cache_tag(6, 0, base[6] + 40'h8000 + 40'(v));
+    end
+    cache_dirty[set][2] = 1;
+    cache_tags[set][2] = tag;
+    cache_data[set][2] = data;
+  endtask
+
+  task automatic test_lost_writeback();
+    logic [39:0]  page;
+    logic [511:0] dirty_block;
+    logic [511:0] top;
+    logic [63:0]  old_root;
+    int           m0;
+    int           f0;
+    int           r0;
+    int           w0;
+    int           i0;
+    $display("walk: write-back lost to a d2d error");
+    build_region(7);
+    top = image[7][64];
+    page = base[7] + 40'hc000;
+    old_root = root[7];
+
+    // Evict a dirty block of region 7 while its top record reads back with SLVERR.
+    dirty_block = image[7][12];
+    dirty_block[minor_bit(0) +: 7] = block_minor(dirty_block, 0) + 1;
+    place_victim(6'd12, cache_tag(7, 0, page), dirty_block);
+    cache_valid[32][3] = 1;
+    cache_dirty[32][3] = 0;
+    cache_tags[32][3] = cache_tag(7, 0, base[7] + 40'h20000);
+    m0 = meta_errors;
+    w0 = writes;
+    i0 = invalidates;
+    error_addr = record_addr(7, 1, base[7]);
+    victim_choice = 2;
+    run_op(1'b0, 1, base[1] + 40'hc000, 2'd0, failed);
+    victim_choice = 0;
+    error_addr = '1;
+    repeat (8) @(posedge clk);
+    expect_true(!failed && cache_find(1, 0, base[1] + 40'hc000) == 2, "fill of region 1 passes");
+    expect_true(meta_errors == m0 + 1 && writes == w0, "write-back dropped with an error event");
+    expect_true(invalidates == i0 + 1 && cache_find(7, 0, base[7] + 40'h20000) < 0, "region 7 blocks dropped");
+    expect_true(root[7] == old_root, "region 7 root unchanged");
+    expect_true(record_ok(7, 0, page, block_major(top), block_minor(top, 12)),
+                "old record of the lost block still checks");
+
+    // Every later fill of region 7 fails without a d2d read.
+    f0 = fill_fails;
+    r0 = reads;
+    run_op(1'b0, 7, page + 40'h40, 2'd0, failed);
+    expect_true(failed && fill_fails == f0 + 1, "fill of the lost block fails");
+    run_op(1'b0, 7, base[7] + 40'h5000, 2'd0, failed);
+    expect_true(failed && fill_fails == f0 + 2, "fill of another block of the region fails");
+    expect_true(reads == r0 && cache_find(7, 0, page) < 0, "failed fills read nothing and take no way");
+
+    // Initialisation clears the loss.
+    run_init(7);
+    run_op(1'b0, 7, page, 2'd0, failed);
+    expect_true(!failed, "fill passes after initialisation");
+    w0 = cache_find(7, 1, base[7]);
+    expect_true(w0 >= 0, "region 7 top cached");
+    if (w0 >= 0) cache_valid[21][w0] = 0;
+
+    // A write-back whose record write gets SLVERR fails the fill that evicted it, even if memory took the write.
+    dirty_block = '0;
+    dirty_block[minor_bit(9) +: 7] = 7'd1;
+    place_victim(6'd21, cache_tag(7, 0, base[7] + 40'h15000), dirty_block);
+    m0 = meta_errors;
+    f0 = fill_fails;
+    write_error_addr = record_addr(7, 0, base[7] + 40'h15000);
+    victim_choice = 2;
+    run_op(1'b0, 7, base[7] + 40'h30000, 2'd0, failed);
+    victim_choice = 0;
+    write_error_addr = '1;
+    repeat (8) @(posedge clk);
+    expect_true(failed && fill_fails == f0 + 1, "fill whose write-back failed reports it");
+    expect_true(meta_errors == m0 + 1, "one error event for the write-back");
+    expect_true(cache_find(7, 1, base[7]) < 0 && cache_find(7, 0, base[7] + 40'h30000) < 0,
+                "no block of region 7 left cached");
+    run_op(1'b0, 7, base[7] + 40'h15000, 2'd0, failed);
+    expect_true(failed && fill_fails == f0 + 2, "later fill of the block fails");
+    run_init(7);
+    run_op(1'b0, 7, base[7] + 40'h15000, 2'd0, failed);
+    expect_true(!failed, "fill passes after the second initialisation");
+  endtask
+
   logic failed;
 
   initial begin
@@ -1030,6 +1140,7 @@ module walk_tb;
     test_tamper();
     test_node_overflow();
     test_three_levels();
+    test_lost_writeback();
     repeat (10) @(posedge clk);
     if (errors == 0) $display("walk: PASS");
     else $display("walk: FAIL (%0d errors)", errors);
