@@ -384,6 +384,26 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - r29's 36,351 router violations; sign-off's deck fails 15 of 18 items, 1,080 shorts traced in LVS
      - as r26
      - as r26
+   * - r31
+     - ``b250a95`` (as r26) on a new machine
+     - ``mee`` to the clock tree again, for the timing of ``scan_en`` in the shift mode and trials of the ECO
+     - -134.1 after the tree (as r28)
+     - -9,469
+     - -51.5 with both corners loaded, 1,618 hold buffers (as r28)
+     - \-
+     - \-
+     - as r26
+     - 174,925 at synthesis
+   * - r32
+     - ``4b1dc2c``: the four RTL mends
+     - ``mee`` synthesis and placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23,699 at the start of placement (51.90%), 24,186 after it (52.96%)
+     - 175,085 at synthesis
 
 Records
 -------
@@ -427,4 +447,6 @@ Records
   they lie), the routed database read by the flow's extractor, and r28's saved global routes read again (detours)
 - ``r30_signoff_continue.rst``: r29's route continued and stopped by a pin without access point in the router's
   incremental pass (DRT-1231), why, and the strip step for continued and ECO routes; the finish stage and the first
-  whole sign-off of the current RTL on r29's routed base
+  whole sign-off of the RTL of ``a863504`` on r29's routed base, and the continue with the strip step
+- ``r31_r32_new_machine.rst``: the committed tree to the clock tree on a new machine, the timing of ``scan_en`` in
+  the shift mode, and the mended RTL placed

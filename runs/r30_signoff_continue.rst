@@ -63,8 +63,8 @@ nets); ``net74825``, the net of the error's pin, is among them. Every listed net
 the database (the script fails otherwise). The script also picks the start: the highest saved pass, or, when the
 snapshot folder is empty, the copy of the start that an earlier continue left, so that a continue stopped before its
 first pass can be run again. It fails on a results folder with neither (seen, on an empty folder). ``make eco`` runs
-the same step on the ECO's global routes before ``flow/eco_route.tcl``. Not run yet: a continued route or an ECO
-route with the strip, so whether it passes the incremental passes is not known. The route stage's stamp now also
+the same step on the ECO's global routes before ``flow/eco_route.tcl``. The continued route with the strip (last
+section) passed the first incremental pass; an ECO route with the strip has not run. The route stage's stamp now also
 covers ``flow/route_strip.py`` and ``flow/route_strip.tcl``; r29's route ran neither script, and the route and finish
 stamps of ``build/`` were written again for the new list of inputs (``flow/stamp.sh write``) so that the routed base
 is not rebuilt.
@@ -161,5 +161,15 @@ The continued route with the strip step
 ---------------------------------------
 
 ``make route-continue NUM_CORES=8 MEE_ROUTE_CONTINUE_END=6`` was started again at 06:22 on the same start, after the
-sign-off run, with the strip step (``route_strip: wires taken off 1912 nets``). Its result is recorded below when
-the run has been read.
+sign-off run, with the strip step (``route_strip: wires taken off 1912 nets``). Its first pass, incremental as
+before, went past the point where the first continue had stopped and ended without DRT-1231; the router saved it
+(``drt_iter0.odb``). The log read during the run gave::
+
+    Completing 40% with 23002 violations.
+    Completing 70% with 35770 violations.  elapsed time = 00:37:42
+
+The second pass, also incremental, reached 60% with 50,928 violations after 27 min 27 s, with about 35 GB in swap.
+The session then ended and the machine was replaced, so the run, its log and every database of the route were lost.
+The strip step therefore lets an incremental pass through the pins that stopped r30's first continue and r12's ECO
+route; whether the continued route converges is not known. The counts of the incremental passes include the
+stripped nets routed again.

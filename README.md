@@ -39,10 +39,10 @@ with placement parasitics.
 | insertion delay | at most 450 ps at SS (own target) | routed `mee`, current RTL: 410.1 ps mean, 488.8 ps latest at SS; `ctl_clk` 461.2 ps latest (r30). On the RTL of `17080c3`: routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
 | macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`, current RTL: from 11.0 ps behind to 68.8 ps ahead at SS, 6 of 33 pins under 30 ps (counter-data macros 4 to 7, counter tags 2 and 3; r30). On the RTL of `17080c3`: routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r30, r08, r09, r26, r24 |
 | global routing | no overflow, at a derating under which detailed routing converges | at the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current floorplan at r08's derating: no overflow after 11 passes with the port path changes (r26, 2,749,446 um), and on r20's RTL (r24, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r08, r26, r24, r23, r22 |
-| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); sign-off's routing check on that route: 36,133 markers of the router's rules, 9,067 traced shorts, no open net (r30); continued in r30, the route stopped in its first incremental pass on a pin without access point in its box (DRT-1231, as r12's ECO route did), and `flow/route_strip.py` now takes the wires off the 1,912 nets at risk before a continued or ECO route (not yet run); 204,126 after the first pass on r22's tree (r23) | r08, r09, r23, r29, r30; r30 and r10 sign-off |
-| sustained rate on counter hits | at most 18 cycles a line | 17.11 cycles a line (17.16 before the port path changes) | bench `test=workload` |
-| keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register | bench `test=latency` |
-| loaded keystream latency | reported | 75.4 cycles (88.5 before the port path changes) | bench `test=workload` |
+| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); sign-off's routing check on that route: 36,133 markers of the router's rules, 9,067 traced shorts, no open net (r30); continued in r30, the route stopped in its first incremental pass on a pin without access point in its box (DRT-1231, as r12's ECO route did), and `flow/route_strip.py` now takes the wires off the 1,912 nets at risk before a continued or ECO route, with which a second continue passed the first incremental pass and reached 60% of the second (50,928 violations) before the machine was lost (r30); 204,126 after the first pass on r22's tree (r23) | r08, r09, r23, r29, r30; r30 and r10 sign-off |
+| sustained rate on counter hits | at most 18 cycles a line | 16.91 cycles a line on the RTL of `4b1dc2c` (17.11 before it); 25.17 with two round units, where the rate is not required | bench `test=workload`; `make bench-two-units` |
+| keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register, with three and with two round units (two gave 45 before `4b1dc2c`) | bench `test=latency`; `make bench-two-units` |
+| loaded keystream latency | reported | 67.4 cycles on the RTL of `4b1dc2c` (75.4 before it) | bench `test=workload` |
 | starting utilization, `mee` | 52.5% | 51.86% (23,680.7 um2 of cells in 45,663.6 um2 free) with the port path changes (r26); 52.19% on the RTL of r20, on the floorplans of r20 to r22; 53.69% after placement (r22) | r26, r20, r22 |
 | starting utilization, `mee_short` | 56% | 55.56% (23,682.5 um2 of cells in 42,621.6 um2 free) from the netlist of r26 before the base's placement; 55.92% (23,832.4 um2 of cells in 42,621.6 um2 free) from r22's netlist as it stands before placement, with the base's chains; 58.36% in r07 from the netlist after the base's global placement | r26, r22, r07 |
 | outline, `mee` | about 2:1, long east-west; die at most 64,666 um2 | die 356.4 x 181.44 um (64,665.2 um2), core 352.08 x 177.12 um | r06, r21 |
@@ -51,8 +51,8 @@ with placement parasitics.
 | SLVT share | at most 35% | 1.63% of 202,550 cells on the routed `mee`, 1.19% of 198,989 on the routed `mee_short` | r08, r09 |
 | pins of the kept edges | unchanged between the outlines | 438 west, 426 east and 38 south pins unchanged; 106 north pins moved down 8.64 um in order, on the final databases (r09) and on the placed databases of the current floorplan (r22, the shortened outline in a trial) | r09, r22 |
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
-| line and branch coverage | at least 90% | 98.5% of lines, 97.3% of branches with the port path changes; 98.0% and 96.9% on the RTL of r20 | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants` |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%) and 19 of 20 (95%) with the port path changes and the page overflows in way 3 of `test=page`; 26 of 30 before those overflows, since the new text of the port path changes drew mutant 8; 27 of 30 and 19 of 20 on `ed3121d` | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants`; `make ci` on a clean clone of `ed3121d` |
+| line and branch coverage | at least 90% | 99.0% of lines, 97.8% of branches on the RTL and bench of `4b1dc2c`; 98.5% and 97.3% with the port path changes before it | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 19 of 20 (95%) on `4b1dc2c`, whose new text drew another set; the survivors are mutants 4 (the pending buffer's arriving-block term of the beat acceptance, `mee_pending_buffer.sv` line 464, stuck at 0), 16 (`disp_idle` in `STATUS`), 26 (a line flag's clear) and 31 (the walker's `aes_received[0]`), and control mutant 107 (the walker's `port_settled` wait); 27 of 30 and 19 of 20 with the port path changes before it | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants`; `make ci` on a clean clone of `ed3121d` |
 | equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on r29's routed `mee` of the current RTL (r30), and on both routed levels of the RTL of `17080c3`, with frozen on `mee_short` (r10) | r30 sign-off, r10 sign-off |
 | power on the workload at 909 ps | reported | routed `mee`, current RTL: 180.7 mW at SS on sign-off's workload, 130.6 mW of it in the 23 macros, 7.57 mW leakage (r30); on the RTL of `17080c3`: `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r30 sign-off, r10 sign-off |
 | IR drop | at most 3% at the workload's power | routed `mee`, current RTL, grid of r22: VDD 2.34% (14.7 mV at `u_pend_data_7`), VSS 1.77% (11.1 mV at `u_pend_data_1`) at 181 mW, SS, 0.63 V, within the limit; an estimate, since the macros' power is the specified figure (r30). On the RTL of `17080c3` and the old grid: `mee` VDD 16.5%, VSS 12.5%; `mee_short` VDD 16.4%, VSS 11.7% (r10) | r30 sign-off, r10 sign-off |
@@ -62,17 +62,24 @@ with placement parasitics.
 
 ## Status
 
-The design is **not signed off**. The current RTL adds the port path changes of the specification's timing repair
-section to the RTL of r20 (commit `a863504`). Its base `mee` was routed in detail through four passes in run r29
-(`runs/r29_route.rst`) from r28's global routes, which left 36,351 violations of the router's rules, and run r30
-(`runs/r30_signoff_continue.rst`) took that route through the finish stage and a whole `signoff run`: setup
--237.9 ps at SS (-40.2 ps at TT, met at FF), hold -5.3 ps at FF in `func` and -86.3 ps at SS in `shift`, 1,601
-pins over the slew limit, the static drop within 3% (VDD 2.34%, VSS 1.77%), and routing, DRC and LVS failing on
-the router's violations (1,080 shorts traced). r30's attempt to give the route more passes (`make route-continue`)
-stopped in the router's first incremental pass on a pin without access point in its box (DRT-1231), as r12's ECO
-route had; the nets at risk now lose their wires before a continued or ECO route (`flow/route_strip.py`), which has
-not run yet. The shortened outline `mee_short` has not been routed in detail on the current RTL; its routed figures
-come from the RTL of `17080c3` (run r09, sign-off in run r10, **SIGNOFF OPEN**).
+The design is **not signed off**. The current RTL (commit `4b1dc2c`) mends four faults of the RTL before it: a
+write that hung when memory stalled W after the first beat of a line, a dropped write-back that let a block come back
+with older counters, writes held back for as long as reads kept arriving, and a read's keystream that waited for the
+pad with two round units. It also times `scan_en` in the shift mode. Each mend has a test in the bench, or in
+`make bench-two-units`, that fails on the RTL before it. The current RTL has been synthesised and placed only
+(run r32), so every layout, timing, power and sign-off figure below is of the RTL before it, which added the port
+path changes of the specification's timing repair section to the RTL of r20 (`a863504`).
+
+On that RTL the base `mee` was routed in detail through four passes in run r29 (`runs/r29_route.rst`) from r28's
+global routes, which left 36,351 violations of the router's rules, and run r30 (`runs/r30_signoff_continue.rst`)
+took that route through the finish stage and a whole `signoff run`: setup -237.9 ps at SS (-40.2 ps at TT, met at
+FF), hold -5.3 ps at FF in `func` and -86.3 ps at SS in `shift`, 1,601 pins over the slew limit, the static drop
+within 3% (VDD 2.34%, VSS 1.77%), and routing, DRC and LVS failing on the router's violations (1,080 shorts
+traced). r30's first attempt to give the route more passes (`make route-continue`) stopped in the router's first
+incremental pass on a pin without access point in its box (DRT-1231), as r12's ECO route had. With the wires of the
+nets at risk taken off first (`flow/route_strip.py`) a second continue passed that pass and was lost in its second
+with the machine. The shortened outline `mee_short` has not been routed in detail on either of the two latest RTLs;
+its routed figures come from the RTL of `17080c3` (run r09, sign-off in run r10, **SIGNOFF OPEN**).
 
 What is closed:
 
@@ -112,12 +119,15 @@ What is closed:
 
 What is open (also in `signoff/pending`):
 
-- Routing. r29's four passes on the current RTL left 36,351 violations, 54% of them in three 36 um bins of the
+- Layout of the current RTL. It has been placed (r32) and goes next through the tree, routing, the ECO and sign-off
+  on both outlines, once.
+- Routing. r29's four passes on the RTL of `a863504` left 36,351 violations, 54% of them in three 36 um bins of the
   middle band (x 72 to 180 um, y 72 to 108 um) on wires that cross it (r29); r08 on the old floorplan left 12,949.
   A pass takes 64 to 82 min on eight threads and fills the machine's 47 GB, whatever the thread count (r28). The
   route can be continued from its saved passes, but r30's continue stopped in its first incremental pass with
-  DRT-1231 on a scan-enable pin whose M2 shape crosses a router box edge away from its access point; the strip step
-  that takes the wires off such nets (1,912 on r29's last pass) is written and has not run. A continue also spends
+  DRT-1231 on a scan-enable pin whose M2 shape crosses a router box edge away from its access point; with the strip
+  step that takes the wires off such nets (1,912 on r29's last pass) the next continue passed that first pass and
+  reached 60% of its second (50,928 violations) before the machine was lost (r30). A continue also spends
   pin access and three incremental passes (the first reached 40% in 21 min, swapping) before it repairs. The cause in
   the band is east-west demand: some 4,300 nets cross each vertical cut between the counter columns (r23), where the
   macro rows leave M6 as the only east-west layer. Counter macros turned by 90 degrees get no pin access (DRT-0073)
@@ -129,7 +139,7 @@ What is open (also in `signoff/pending`):
   `u_tree_walker.request_source` (r29). A write flag sent with each commit, which takes the slowest selection off
   the write queue's clock gate enables, waits on the branch `rtl-commit-write`. The shortened outline's worst paths
   cross the die four times in one cycle (`u_noc_slave.r_pick` through the `resp_done` pick and back, r29). The
-  scripted ECO (hold and slew at FF) has not run on the current RTL; a setup ECO is not written.
+  scripted ECO has not run on a routed database since r12.
 - The scan reorder of the tree stage moved 4 functional pins of the base (13 of the shortened outline) onto other
   flops from r21 to r26, where a placement buffer on a chain's last flop also fed logic. It is fixed, and
   `make check-reorder` in CI fails on the old behaviour (r26). Every tree and global-routing database before the
@@ -187,8 +197,8 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make place-timing`, `report-placed` | the placement's own repair branch of `mee` (threshold swap by `flow/vt_swap.tcl`, then `repair_timing`, then a second repair once legal by `flow/repair_again.tcl`; about an hour on six threads in r20), and its timing by unit at SS with `scan_en` held low (`flow/report_placed.tcl`): the trial netlist's placed figure |
 | `make route-continue` | continues a detailed route that stopped, or that ended its passes with violations left, from the router's last saved pass (`flow/route_continue.tcl`; the route stage saves one after each pass by `flow/route_snapshots.tcl`), then finishes the route stage; only a route started with the current inputs (`flow/stamp.sh continue`, which clears the finish stage of an ended route). Tried on the small trial of `flow/trials/route_resume` (r28), not yet on `mee` |
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
-| `make eco` | the timing ECO on the routed `mee`: slew and hold repair at the fast corner, incremental routing, final report and GDS, as variant `eco` |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the own checks (hours) |
+| `make eco` | the timing ECO stage of an outline (`FLOW_VARIANT`), between `route` and `finish`: parasitics extracted from the routed database, one OpenROAD session a repair step with one corner loaded (slew and capacitance, setup at SS, hold at FF and SS in both modes, `flow/eco.mk`), then the changed nets routed again; its result is the database that `finish`, sign-off and the views read. Written and tried on small databases only; it has not run on a routed `mee` |
+| `make signoff` | both levels to GDS with their ECOs, `signoff run` on each, and the own checks (hours) |
 | `scripts/grt_probe.tcl` | the global-routing probe of r11: a placed database routed with every layer derated by 0.30, its overflow written as a marker report for `make hotspots`'s script (`MEE_DB`, `MEE_PROBE_REPORT`) |
 | `make hotspots` | where the router's markers of a routed level lie, in bins of 12 um with the cells' utilization and pin density under them and the units of the marked nets (`scripts/route_hotspots.tcl`); add `FLOW_VARIANT=short` |
 | `make views`, `check-views`, `check-views-fault` | the hand-off views of both outlines (abstract, Liberty and SPEF at SS and FF, netlist, chains, SDC of each mode, GDS), their readback against the final databases, and its fault (`doc/integration.rst`) |
