@@ -82,24 +82,46 @@ grt: cts
 	$(ORFS) grt
 	$(STAMP) write $(RESULTS) grt $(GRT_INPUTS)
 
+# The route stage ends at the router's database with fill cells. The eco stage writes 5_route.odb from it.
 route: grt
 	$(STAMP) check $(RESULTS) route $(ROUTE_INPUTS)
-	$(ORFS) route
+	$(ORFS) 5_3_fillcell
 	$(STAMP) write $(RESULTS) route $(ROUTE_INPUTS)
 
 # Continue a detailed route that a session's end stopped, or that ended its passes with violations left, from the
 # router's last saved pass (flow/route_continue.tcl), then finish the route stage. Only a route started with the
-# current inputs is continued; the finish stage of an ended route is cleared.
+# current inputs is continued; the eco and finish stages of an ended route are cleared.
 MEE_ROUTE_CONTINUE_END ?= 6
 route-continue: grt
 	$(STAMP) continue $(RESULTS) route $(ROUTE_INPUTS)
 	RESULTS_DIR=$(ROOT)/$(RESULTS) openroad -python -no_init -no_splash flow/route_strip.py
 	RESULTS_DIR=$(ROOT)/$(RESULTS) REPORTS_DIR=$(ROOT)/$(BUILD)/reports/asap7/mee/$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
 	  MEE_ROUTE_CONTINUE_END=$(MEE_ROUTE_CONTINUE_END) $(OPENROAD) flow/route_continue.tcl
-	$(ORFS) route
+	$(ORFS) 5_3_fillcell
 	$(STAMP) write $(RESULTS) route $(ROUTE_INPUTS)
 
-finish: route
+# Timing ECO on the routed database (flow/eco.tcl): parasitics extracted once, one session a repair step with one
+# corner loaded (flow/eco.mk), the result carried over to the routed database, then the changed nets routed again
+# (flow/eco_route.tcl). The stamp check clears 5_route.odb, the stage's last result, when an input has changed, and
+# each session runs only while that file is missing.
+include flow/eco.mk
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/route_strip.py flow/route_strip.tcl \
+  constraints/mee_func.sdc constraints/mee_func_case.sdc constraints/mee_shift.sdc constraints/mee_flow.sdc
+ECO_DONE := [ -f $(RESULTS)/5_route.odb ] ||
+eco: route
+	$(STAMP) check $(RESULTS) eco $(ECO_INPUTS)
+	$(ECO_DONE) MEE_ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_extract
+	$(ECO_DONE) for step in $(MEE_ECO_STEPS); do \
+	  set -- $$(echo $$step | tr : ' '); \
+	  MEE_ECO_STEP=$$1 $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=$$2 RUN_LOG_NAME_STEM=5_4_$$1 || exit 1; \
+	done
+	$(ECO_DONE) MEE_ECO_STEP=apply $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=slow RUN_LOG_NAME_STEM=5_4_apply
+	$(ECO_DONE) RESULTS_DIR=$(ROOT)/$(RESULTS) MEE_STRIP_DB=$(ROOT)/$(RESULTS)/5_4_apply.odb \
+	  MEE_STRIP_LIST=$(ROOT)/$(RESULTS)/5_4_route_strip.txt openroad -python -no_init -no_splash flow/route_strip.py
+	$(ECO_DONE) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_route
+	$(STAMP) write $(RESULTS) eco $(ECO_INPUTS)
+
+finish: eco
 	$(STAMP) check $(RESULTS) finish $(ROUTE_INPUTS)
 	$(ORFS) finish
 	$(STAMP) write $(RESULTS) finish $(ROUTE_INPUTS)
@@ -310,29 +332,6 @@ hotspots:
 	  $(OPENROAD) scripts/route_hotspots.tcl > $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
 	tail -n 11 $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
 
-# Timing ECO on the routed base, as a variant of its own that the final report and the GDS are made from
-include flow/eco.mk
-ECO_RESULTS := $(BUILD)/results/asap7/mee/eco
-ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_route.tcl flow/route_strip.py flow/route_strip.tcl $(foreach stage,synth floorplan place cts grt route finish,$(BASE_RESULTS)/stamp.$(stage))
-ORFS_ECO := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-  WORK_HOME=$(ROOT)/$(BUILD) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
-
-eco:
-	$(MAKE) --no-print-directory finish FLOW_VARIANT=base
-	if ! $(STAMP) fresh $(ECO_RESULTS) eco $(ECO_INPUTS) || [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
-	  $(STAMP) check $(ECO_RESULTS) eco $(ECO_INPUTS) && \
-	  cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_in.odb && \
-	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_in.sdc && \
-	  MEE_ECO_SPEF=$(ROOT)/$(BASE_RESULTS)/6_final.spef $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl CORNERS=fast \
-	    RUN_LOG_NAME_STEM=5_eco && \
-	  RESULTS_DIR=$(ROOT)/$(ECO_RESULTS) MEE_STRIP_DB=$(ROOT)/$(ECO_RESULTS)/5_eco_grt.odb \
-	    MEE_STRIP_LIST=$(ROOT)/$(ECO_RESULTS)/5_eco_strip.txt openroad -python -no_init -no_splash flow/route_strip.py && \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route && \
-	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	  $(ORFS_ECO) do-6_report do-gds && \
-	  $(STAMP) write $(ECO_RESULTS) eco $(ECO_INPUTS); \
-	fi
-
 # Own checks on both layouts
 SHORT_RESULTS := $(BUILD)/results/asap7/mee/short
 CHECK_ENV := MEE_FLOW_HOME=$(FLOW_HOME) FLOW_HOME=$(FLOW_HOME)
@@ -396,18 +395,20 @@ OWN_CHECKS := fourstate fourstate-fault check-floorplan-fault check-utilization 
   check-views-fault
 .PHONY: $(OWN_CHECKS)
 
-# Both levels to GDS, the sign-off runs and the own checks. Every check runs, and the target fails at the end
-# when any of them failed.
+# Both levels to GDS with their ECOs, the sign-off runs and the own checks. Every check runs, and the target fails
+# at the end when any of them failed. The sign-off runs stand on a line without a sub-make, so that 'make -n' lists
+# them and does not start them.
+SIGNOFF_FAILED := build/signoff_failed.txt
 signoff: finish short
-	@failed=""; \
-	for level in mee mee_short; do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) || failed="$$failed $$level"; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and own check passed"
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	@for level in mee mee_short; do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) || echo $$level >> $(SIGNOFF_FAILED); \
+	done
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: every level and own check passed"
 
 # Model checks, outside CI
 model:

@@ -17,8 +17,9 @@ results=$2
 stage=$3
 shift 3
 
-stages=(synth floorplan place cts grt route finish eco)
-prefixes=("1_" "2_" "3_" "4_" "5_1_" "5_2_ 5_3_ 5_route" "6_" "5_eco 6_")
+# The eco stage writes 5_route.odb, the database that ORFS's finish stage reads
+stages=(synth floorplan place cts grt route eco finish)
+prefixes=("1_" "2_" "3_" "4_" "5_1_" "5_2_ 5_3_" "5_4_ 5_route" "6_")
 
 # Hash the input files and the settings that reach the flow
 digest=$( (for file in "$@"; do
