@@ -372,7 +372,7 @@ if {[llength $kept] > 0} {
   close $in
   close $out
   file delete $estimate
-  puts "eco: $step: estimates of $written of [llength $kept] changed nets in [file tail $results/5_4_${step}_changed.spef]"
+  puts "eco: $step: estimates of $written of [llength $kept] changed nets in 5_4_${step}_changed.spef"
 }
 
 # Time the result as the next step will read it

@@ -10,8 +10,9 @@ set_propagated_clock [all_clocks]
 source $::env(MEE_ROOT)/flow/route_strip.tcl
 mee_strip_wires $results/5_4_route_strip.txt
 
-# Route the nets without wires, the changed ones among them, with the flow's own detailed-routing settings. The routing layers are those that global
-# routing stored in the database (detailed_route no longer takes them as arguments, DRT-0509).
+# Route the nets without wires, the changed ones among them, with the flow's own detailed-routing settings. The
+# routing layers are those that global routing stored in the database (detailed_route no longer takes them as
+# arguments, DRT-0509).
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt -droute_end_iter $::env(MEE_ECO_ROUTE_END_ITERATION) \
   -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after the ECO's route"
