@@ -326,9 +326,10 @@ cut-demand:
 rotated-macro-trial:
 	flow/trials/rotated_macro/run.sh build/trials/rotated_macro
 
-# Where the detailed router's markers lie on a routed level, against the cells and pins under them
+# Where the detailed router's markers lie on a routed level, against the cells and pins under them. The final
+# database is the ECO's, so the report of the ECO's route is read.
 hotspots:
-	MEE_DB=$(RESULTS)/6_final.odb MEE_DRC_REPORT=$(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/5_route_drc.rpt \
+	MEE_DB=$(RESULTS)/6_final.odb MEE_DRC_REPORT=$(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/5_4_route_drc.rpt \
 	  $(OPENROAD) scripts/route_hotspots.tcl > $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
 	tail -n 11 $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
 

@@ -158,22 +158,29 @@ What is open (also in `signoff/pending`):
   timing after r26's tree carried the scan reorder's fault; with the fix, setup after the tree's repair is -127.5 ps
   (TNS -41.9 ns, r27; -127.5 ps and -44.1 ns in r28). It has no detailed route. Its feed points in `signoff/mee_short.toml` were written from r22's trial floorplan
   (r23).
-- Four mutants survive the bench, three of the 30 over all modules (27 of 30) and one of the 20 in control. No
-  document gives a rule that they break, and a trace of every output port in every cycle of the twelve runs was
-  identical with and without each of them (on the RTL before r13, where the control survivor was numbered 107, and
-  before the port path changes, where mutant 27 was numbered 28). Mutant 8, which came with the port path changes
-  (a maintenance LOOKUP takes way 3's valid bit inverted), is caught by `test=page`: the overflowing write of a page
-  whose block sits in way 3 gets SLVERR, because the re-encryption's LOOKUP misses the block.
+- Five mutants survive the bench on `4b1dc2c`, four of the 30 over all modules (26 of 30) and one of the 20 in
+  control. None of them changes an output, so no document gives a rule that they break. On sign-off's own mutated
+  netlist, a running hash of every output port, taken in every cycle of the twelve runs, was identical with and
+  without each of them. The runs started from the random state of sign-off's mutant runs (`+verilator+rand+reset+1`)
+  and again from a second state and seed (`+verilator+rand+reset+2 +verilator+seed+2`), 24 runs for each mutant. The
+  same hash tells control mutant 109, which `test=latency` catches, from the design in three runs. Mutant 4 cuts one
+  of the 768 terms of the beat acceptance, the one for pending entry 30, round unit 1 and keystream block 1. With the
+  whole term stuck at 0, a read's first `d2d_` R beat is taken a cycle after its keystream is complete, and
+  `test=latency` fails on its first sample (`LATENCY` 26, 27 cycles at the ports).
 
   | mutant | change | why no output changes |
   | --- | --- | --- |
+  | 4 | arrival of keystream block 1 from round unit 1 left out of entry 30's beat acceptance | unit 1 carries block 1 only when a line's blocks 0 to 2 start together in one phase, and block 3 leaves in a later phase, so that arrival never completes the keystream |
   | 16 | dispatch idle held high in `STATUS.IDLE` | every request in dispatch or its replay queue is an accepted, unanswered request of the NoC slave, so the bit is already low |
-  | 19 | one match term of pending entry 24, block 0 on lane 1, dropped | blocks 2 to 4 of the same line always leave in a later phase, so block 0 never completes the keystream and the term never changes the outcome |
-  | 27 | reset of `line[0]` in the pending buffer lost | the line address is read only while the entry is live, after commit has written it |
-  | 108 | tree walker's transfer address taken before the read port settles | every use of the address follows a settled write of it |
+  | 26 | reset of `line[0]` in the pending buffer lost | the line address is read only while entry 0 is live, after commit has written it |
+  | 31 | the walker's `aes_received[0]` taken as set | a line job completes when all five blocks are in, a record pad when block 4 is in, and block 0 never arrives after the others |
+  | 107 (control) | the walker's transfer address loaded before the read port settles | every `d2d_` address and AES input taken from it follows a load made once the port has settled |
 
-  Mutants 0 (the walker's shadow root never retired), 4 (the reset value of dispatch's replay cause inverted) and 100
-  (a pending entry's keystream flags set at reset) are proved equivalent by the mutants check.
+  Mutants 0 (the walker's shadow root never retired), 3 (the reset value of dispatch's replay cause inverted) and 99
+  (the clear of pending entry 33's keystream flags enabled in every cycle) are proved equivalent by the mutants check.
+  In a repeat of the check on a loaded machine, the proof of mutant 0 did not finish in its time, so mutant 0 counted
+  as a survivor and mutant 31 was not drawn, with the same figures. Its output hash, taken as above, is identical
+  with and without it.
 - The design is one flat level, so no flat-timing script across levels is needed.
 
 ## Sign-off
