@@ -327,15 +327,17 @@ A write-back is dropped when a counter record above the block fails its check or
 read, when ``d2d_`` returns an error for any write of the write-back, or when the block's level is beyond its region's
 ``LEVELS``. The engine then sets ``IRQ_STATUS.META_WRITE_ERROR`` and drops every counter block of that region from its
 cache. From then on every request to the region gets SLVERR with ``IRQ_STATUS.FILL_FAIL`` until you initialise the
-region again with ``START``, because memory can still hold records of the region that check under older counters. A
-request that is already in flight when the write-back is dropped may still complete normally. Every line written to
-the region before the drop is lost.
+region again with ``START`` (with fresh keys, as below), because memory can still hold records of the region that
+check under older counters. A request that is already in flight when the write-back is dropped may still complete
+normally. Every line written to the region before the drop is lost.
 
 Writing ``INIT_CONTROL`` with ``START`` initialises a region: the engine clears the region's ``READY`` bit at once,
 drops the region's counter blocks from its cache, advances the region's root counter by one, and writes every counter
 record of the region with zero counters and a valid tag. ``REGION.CONFIG.READY`` is then set and
-``IRQ_STATUS.INIT_DONE`` is raised. Requests to the region get SLVERR until it is ready. Any write to a region's
-``BASE_LO``, ``BASE_HI``, ``META_LO``, ``META_HI`` or ``CONFIG`` clears its ``READY`` bit, whatever its strobes.
+``IRQ_STATUS.INIT_DONE`` is raised. Before you start a region that has held data again, load fresh keys for the key IDs
+that its lines used, because a key used again with the same counters gives the same keystream. Requests to the region
+get SLVERR until it is ready. Any write to a region's ``BASE_LO``, ``BASE_HI``, ``META_LO``, ``META_HI`` or ``CONFIG``
+clears its ``READY`` bit, whatever its strobes.
 
 A ``d2d_`` error on the write of a counter record during initialisation sets ``IRQ_STATUS.META_WRITE_ERROR``.
 ``READY`` and ``INIT_DONE`` are still set, and a fill that needs that record fails with ``IRQ_STATUS.FILL_FAIL``.
@@ -487,7 +489,7 @@ that waits for an earlier request or is replayed is not sampled, and neither is 
 a zero line. The count runs from the cycle in which the read's AR handshake takes place (cycle 0) to the first cycle in
 which the engine is ready to accept that read's data from ``d2d_``. With a memory that answers at once, that is the
 cycle of the first ``d2d_`` R handshake of the read. The design value on an idle engine with the counter block cached is
-26.
+26, and 25 with four round units.
 
 Interrupt
 ---------
