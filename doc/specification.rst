@@ -110,9 +110,11 @@ returned, and the NoC slave sends the write's B response in order.
      - the entry's keystream is complete; the first d2d R beat can be accepted
 
 With four round units the four keystream blocks all leave in the even phase, so the keystream is complete in cycle 25.
-The bound of the specification is 26 cycles, so the design has no cycle to spare. The count holds for a read hit that is
-issued in its handshake cycle and finds the round units free. Under load, reads are handed AES slots ahead of writes
-until a write has waited through 16 batch starts (AES core), and the bench reports the loaded latency as well.
+
+The bound of the specification is 26 cycles, so with two and three round units the design has no cycle to spare. The
+count holds for a read hit that is issued in its handshake cycle and finds the round units free. Under load, reads are
+handed AES slots ahead of writes until a write has waited through 16 batch starts (AES core), and the bench reports the
+loaded latency as well.
 
 Rates
 ~~~~~
