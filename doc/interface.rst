@@ -335,9 +335,11 @@ Writing ``INIT_CONTROL`` with ``START`` initialises a region: the engine clears 
 drops the region's counter blocks from its cache, advances the region's root counter by one, and writes every counter
 record of the region with zero counters and a valid tag. ``REGION.CONFIG.READY`` is then set and
 ``IRQ_STATUS.INIT_DONE`` is raised. Before you start a region that has held data again, load fresh keys for the key IDs
-that its lines used, because a key used again with the same counters gives the same keystream. Requests to the region
-get SLVERR until it is ready. Any write to a region's ``BASE_LO``, ``BASE_HI``, ``META_LO``, ``META_HI`` or ``CONFIG``
-clears its ``READY`` bit, whatever its strobes.
+that its lines used, because a key used again with the same counters gives the same keystream. Its counter records are
+tagged under the tree key with pads that depend only on the record's address and its parent's counters, so also move
+the region's metadata to addresses that no record has used under the current tree key, or else load a fresh tree key
+and start every region again. Requests to the region get SLVERR until it is ready. Any write to a region's
+``BASE_LO``, ``BASE_HI``, ``META_LO``, ``META_HI`` or ``CONFIG`` clears its ``READY`` bit, whatever its strobes.
 
 A ``d2d_`` error on the write of a counter record during initialisation sets ``IRQ_STATUS.META_WRITE_ERROR``.
 ``READY`` and ``INIT_DONE`` are still set, and a fill that needs that record fails with ``IRQ_STATUS.FILL_FAIL``.
