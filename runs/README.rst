@@ -404,6 +404,26 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - 23,699 at the start of placement (51.90%), 24,186 after it (52.96%)
      - 175,085 at synthesis
+   * - r33
+     - ``4b1dc2c``, flow of ``cbb944a``
+     - both outlines to the clock tree (databases lost with the machine)
+     - -111.1 after the tree (``mee``); -53.65 (``mee_short``)
+     - -8,809 (``mee``)
+     - -49.66 with both corners loaded, 2,263 hold buffers (``mee``); -170.57, repair stuck at -198.3 (``mee_short``)
+     - \-
+     - \-
+     - as r32
+     - 184,258 after the tree (``mee``)
+   * - r34
+     - as r33
+     - both outlines to global routing, repair not finished (lost with the machine)
+     - -85.6 after the setup repair on global routes (``mee``); -133.6 (``mee_short``)
+     - -7,681 (``mee``); -7,234 (``mee_short``)
+     - hold repair on global routes not finished
+     - 0 (``mee``: 2,793,302 um, 42.72% of the resources)
+     - \-
+     - as r32
+     - as r33
 
 Records
 -------
@@ -450,3 +470,5 @@ Records
   whole sign-off of the RTL of ``a863504`` on r29's routed base, and the continue with the strip step
 - ``r31_r32_new_machine.rst``: the committed tree to the clock tree on a new machine, the timing of ``scan_en`` in
   the shift mode, and the mended RTL placed
+- ``r33_r35_mended_layout.rst``: the mended RTL through the clock tree and global routes of both outlines (r33, r34,
+  lost with the machine), the shortened outline's hold on ``u_regs`` scan inputs, and the layout of r35
