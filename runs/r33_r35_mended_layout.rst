@@ -60,3 +60,64 @@ reaches ``u_regs`` about 110 ps later than ``clk``, and the chains that the base
 within ``clk`` alone is -3.0 ps. The -198.3 ps of the flow's log comes from both corners loaded in one session. This
 is not mended: the ECO repairs hold with one corner loaded a session, and the chain order at the clock boundary is
 listed as a weakness.
+
+r35: both outlines to global routing, and the base's detailed routing
+---------------------------------------------------------------------
+
+The machine had been replaced again, so ``build/`` started empty. ``make grt NUM_CORES=8`` on the base and, once its
+placement was written, ``make scan-netlist`` and ``make grt FLOW_VARIANT=short NUM_CORES=6`` side by side, then ``make
+route NUM_CORES=12`` on the base. Every figure up to the setup repair on global routes repeated r33's and r34's.
+
+Stage times (the flow's logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``mee``
+     - ``mee_short``
+   * - synthesis
+     - 3 min 39 s
+     - (the base's scan netlist)
+   * - global placement
+     - 20 min 43 s
+     - 18 min 1 s
+   * - clock tree and its repair
+     - 26 min 23 s
+     - 23 min 33 s
+   * - global routing and its repair
+     - 2 h 3 min 39 s (repair 1 h 33 min)
+     - 1 h 19 min 47 s (repair 50 min)
+
+Global routing, first route and the repair that follows it (``5_1_grt.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mee``
+     - ``mee_short``
+   * - overflow after the first route
+     - 0 (after 11 extra passes)
+     - 0
+   * - wire
+     - 2,793,302 um
+     - 2,714,510 um
+   * - resources used
+     - 42.72% (M2 59.58%, M3 49.91%, M4 59.80%, M5 26.69%, M6 56.12%, M7 7.17%)
+     - 44.11% (M2 59.01%, M3 56.15%, M4 57.69%, M5 30.56%, M6 54.67%, M7 8.50%)
+   * - setup after the repair (both corners loaded)
+     - -85.6 ps, TNS -7,681 ps, 196 endpoints (2,602 at the start); 339 buffers, 1,774 resized, 23 clones
+     - -133.6 ps, TNS -7,234 ps, 63 endpoints (1,417 at the start), worst ``u_noc_slave.wf_data[0][10]``; 226 buffers,
+       1,295 resized, 4 clones
+   * - hold after the repair (both corners loaded)
+     - -74.6 ps on ``u_regs.u_ctl_reset.stage[0]/D`` (TNS -679 ps), 37 hold buffers for 1,947 endpoints (RSZ-0064)
+     - -22.4 ps on ``u_regs.u_ctl_reset.stage[0]/D`` (TNS -36 ps), 815 hold buffers for 1,136 endpoints (RSZ-0064)
+
+The shortened outline's hold on the ``u_regs`` scan inputs, -170.6 ps after its tree, was repaired on the global
+routes; both outlines' worst hold is now the first stage of the control port's reset pipeline, whose D is the
+``ctl_rst_n`` input. It has not been read further; the ECO repairs hold one corner a session on the routed
+parasitics.
+
+Base, detailed routing (``make route NUM_CORES=12``, ``5_2_route.log``): the router held 44 GB of the machine's 47 GB
+from the first pass, so the shortened outline's route was not started beside it.
