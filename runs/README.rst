@@ -424,6 +424,16 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - \-
      - as r32
      - as r33
+   * - r35
+     - as r33
+     - both outlines to global routing; ``mee`` two detailed-routing passes, stopped in the third
+     - -85.6 after the repair on global routes (``mee``); -133.6 (``mee_short``)
+     - -7,681 (``mee``); -7,234 (``mee_short``)
+     - -74.6 (``mee``) and -22.4 (``mee_short``) with both corners loaded
+     - 0 on both
+     - 122,603 router violations after two passes (``mee``)
+     - as r32
+     - as r33
 
 Records
 -------

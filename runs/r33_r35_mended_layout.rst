@@ -1,5 +1,5 @@
 The mended RTL laid out (r33, r34, r35)
-======================================
+=======================================
 
 Runs r33 to r35 take the mended RTL (``4b1dc2c``) with the flow of ``cbb944a`` (the ECO as a stage between route and
 finish) through the layout of both outlines. The machine was replaced twice while they ran, so r33's and r34's
@@ -121,3 +121,27 @@ parasitics.
 
 Base, detailed routing (``make route NUM_CORES=12``, ``5_2_route.log``): the router held 44 GB of the machine's 47 GB
 from the first pass, so the shortened outline's route was not started beside it.
+Pin access and track assignment took 6 min. The passes, from the router's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass (iteration)
+     - violations
+     - minutes
+     - r29 (RTL of ``a863504``)
+   * - 0
+     - 221,949
+     - 55
+     - 180,975
+   * - 1
+     - 122,603
+     - 82
+     - 85,006
+
+The router's resident memory reached 47.8 GB, with 31 to 35 GB of swap in use, and the load stayed near 6 of the 12
+threads. Each pass was saved (``route_snapshots/drt_iter0.odb`` and ``drt_iter1.odb``). After pass 1 the
+violations are mostly end-of-line keep-outs (M2 24,153, M4 17,163, M3 10,807) and shorts (M2 13,087, M4 7,846, M3
+6,186). The run was stopped at the session's end in its third pass (iteration 2), so the route, the ECO, the finish
+stage and sign-off have not run on the current RTL. Where the violations lie has not been read (``make hotspots``
+reads the finished route's report).

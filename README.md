@@ -68,7 +68,8 @@ with older counters, writes held back for as long as reads kept arriving, and a 
 pad with two round units. It also times `scan_en` in the shift mode. Each mend has a test in the bench, or in
 `make bench-two-units`, that fails on the RTL before it. The current RTL has been taken through the clock tree and
 global routes of both outlines (runs r33 to r35, `runs/r33_r35_mended_layout.rst`), and the base's detailed routing
-was started in r35; no ECO, finish stage or sign-off run has read it, so every routed timing, power and sign-off
+ran two passes in r35 (221,949 and then 122,603 violations, against r29's 180,975 and 85,006) before it was stopped
+at the session's end; no ECO, finish stage or sign-off run has read it, so every routed timing, power and sign-off
 figure below is of the RTL before it, which added the port path changes of the specification's timing repair section
 to the RTL of r20 (`a863504`). On the global routes of the current RTL (r35, both corners loaded): the base has no
 overflow, setup -85.6 ps (196 endpoints) and hold -74.6 ps; the shortened outline has no overflow, setup -133.6 ps
@@ -124,9 +125,10 @@ What is closed:
 
 What is open (also in `signoff/pending`):
 
-- Layout of the current RTL. Both outlines have their trees and global routes (r35); the base's detailed routing,
-  the ECO, the finish stage and sign-off of both outlines are still to run, once. The machine was replaced twice
-  while the layout ran (r33 and r34 lost), so `build/` has started empty in each session.
+- Layout of the current RTL. Both outlines have their trees and global routes (r35); the base's detailed routing
+  (two passes in r35, 122,603 violations), the ECO, the finish stage and sign-off of both outlines are still to
+  run, once. The machine was replaced twice while the layout ran (r33 and r34 lost), so `build/` has started empty
+  in each session.
 - Routing. r29's four passes on the RTL of `a863504` left 36,351 violations, 54% of them in three 36 um bins of the
   middle band (x 72 to 180 um, y 72 to 108 um) on wires that cross it (r29); r08 on the old floorplan left 12,949.
   A pass takes 64 to 82 min on eight threads and fills the machine's 47 GB, whatever the thread count (r28). The
