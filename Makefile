@@ -328,8 +328,13 @@ rotated-macro-trial:
 
 # Where the detailed router's markers lie on a routed level, against the cells and pins under them. The final
 # database is the ECO's, so the report of the ECO's route is read.
+# A stopped route is read from a saved pass and the router's report of that pass, e.g.
+# HOTSPOT_DB=$(RESULTS)/route_snapshots/drt_iter1.odb HOTSPOT_REPORT=$(REPORTS)/5_route_drc.rpt-1.rpt
+REPORTS := $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)
+HOTSPOT_DB ?= $(RESULTS)/6_final.odb
+HOTSPOT_REPORT ?= $(REPORTS)/5_4_route_drc.rpt
 hotspots:
-	MEE_DB=$(RESULTS)/6_final.odb MEE_DRC_REPORT=$(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/5_4_route_drc.rpt \
+	MEE_DB=$(HOTSPOT_DB) MEE_DRC_REPORT=$(HOTSPOT_REPORT) \
 	  $(OPENROAD) scripts/route_hotspots.tcl > $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
 	tail -n 11 $(BUILD)/reports/asap7/mee/$(FLOW_VARIANT)/hotspots.txt
 

@@ -27,6 +27,6 @@ detailed_route_debug -snapshot_dir $snapshot_dir
 set_debug_level DRT snapshot 1
 set begin [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $results/maze.log \
-  -droute_end_iter $::env(MEE_ROUTE_CONTINUE_END) -verbose 1 -drc_report_iter_step 5
+  -droute_end_iter $::env(MEE_ROUTE_CONTINUE_END) -verbose 1 -drc_report_iter_step 1
 puts "route_continue: [detailed_route_num_drvs] violations after [expr {[clock seconds] - $begin}] s"
 write_db $results/5_2_route.odb

@@ -215,7 +215,7 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make eco` | the timing ECO stage of an outline (`FLOW_VARIANT`), between `route` and `finish`: parasitics extracted from the routed database, one OpenROAD session a repair step with one corner loaded (slew and capacitance, setup at SS, hold at FF and SS in both modes, `flow/eco.mk`), then the changed nets routed again; its result is the database that `finish`, sign-off and the views read. Written and tried on small databases only; it has not run on a routed `mee` |
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` on each, and the own checks (hours) |
 | `scripts/grt_probe.tcl` | the global-routing probe of r11: a placed database routed with every layer derated by 0.30, its overflow written as a marker report for `make hotspots`'s script (`MEE_DB`, `MEE_PROBE_REPORT`) |
-| `make hotspots` | where the router's markers of a routed level lie, in bins of 12 um with the cells' utilization and pin density under them and the units of the marked nets (`scripts/route_hotspots.tcl`); add `FLOW_VARIANT=short` |
+| `make hotspots` | where the router's markers of a routed level lie, in bins of 12 um with the cells' utilization and pin density under them and the units of the marked nets (`scripts/route_hotspots.tcl`); add `FLOW_VARIANT=short`. It reads the ECO's routed database and report; a stopped route is read from a saved pass with `HOTSPOT_DB` and `HOTSPOT_REPORT` (the router writes its report after every pass from the second, `5_route_drc.rpt-N.rpt`, `flow/route_snapshots.tcl`) |
 | `make views`, `check-views`, `check-views-fault` | the hand-off views of both outlines (abstract, Liberty and SPEF at SS and FF, netlist, chains, SDC of each mode, GDS), their readback against the final databases, and its fault (`doc/integration.rst`) |
 | `make picture`, `congestion-map`, `drop-map` | the layout picture of a stage (`PICTURE_STAGE`), its global-routing usage by layer, and the sign-off run's static drop, into `doc/images` |
 | `make cut-demand` | the nets across vertical cuts of the placed base by class (`scripts/cut_demand.tcl`), and the east-west tracks used across them from the congestion table of `make congestion-map` with the same `PICTURE_STAGE` (`scripts/cut_capacity.py`) |
