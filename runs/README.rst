@@ -434,6 +434,19 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - 122,603 router violations after two passes (``mee``)
      - as r32
      - as r33
+   * - r36
+     - as r33, flow of ``d53f1a1``
+     - both outlines to global routing again (``mee`` stopped in its hold repair); hold read one corner at a time;
+       ``mee_short`` detailed routing, stopped
+     - -85.6 after the repair on global routes (``mee``); -133.6 (``mee_short``); -111.3 (``mee``) and -59.9
+       (``mee_short``) at SS alone after the tree
+     - -7,681 (``mee``); -7,234 (``mee_short``)
+     - after the tree, one corner at a time: -12.2 at FF and 10.9 at SS (``mee``), -50.6 at FF and -46.4 at SS
+       (``mee_short``); -53.2 and -178.6 with both corners loaded
+     - 0 on both
+     - 216,951 router violations after the first pass (``mee_short``), stopped there
+     - as r32
+     - as r33
 
 Records
 -------
@@ -482,3 +495,6 @@ Records
   the shift mode, and the mended RTL placed
 - ``r33_r35_mended_layout.rst``: the mended RTL through the clock tree and global routes of both outlines (r33, r34,
   lost with the machine), the shortened outline's hold on ``u_regs`` scan inputs, and the layout of r35
+- ``r36_hold_corners_short_route.rst``: the trees' hold read one corner at a time (the flow's worst hold on
+  ``ctl_rst_n`` comes from loading both corners), trials of a one-corner hold repair, and the shortened outline's
+  first detailed routing on the mended RTL

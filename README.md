@@ -1,7 +1,8 @@
 # Epsomite-MEE
 
 Epsomite-MEE is an inline memory encryption and integrity engine for one die-to-die memory port. It encrypts every
-64-byte line with AES-128 in counter mode, tags it with a 64-bit Carter-Wegman MAC over GF(2^64), and checks every line
+64-byte line with AES-128 in counter mode, tags it with a 64-bit Carter-Wegman MAC over GF(2^64), and checks every
+line
 that it reads back before the plaintext is released. Counters are split (a 64-bit major and 64 seven-bit minors for
 each 4 KB page), held in a 256-block counter cache, and authenticated by a counter tree of up to four levels under a
 root counter for each region. The block is one flat hardened level, `mee`, in ASAP7 at 1.1 GHz (909 ps) with 23 SRAM
@@ -67,14 +68,18 @@ write that hung when memory stalled W after the first beat of a line, a dropped 
 with older counters, writes held back for as long as reads kept arriving, and a read's keystream that waited for the
 pad with two round units. It also times `scan_en` in the shift mode. Each mend has a test in the bench, or in
 `make bench-two-units`, that fails on the RTL before it. The current RTL has been taken through the clock tree and
-global routes of both outlines (runs r33 to r35, `runs/r33_r35_mended_layout.rst`), and the base's detailed routing
+global routes of both outlines (runs r33 to r36, `runs/r33_r35_mended_layout.rst`), and the base's detailed routing
 ran two passes in r35 (221,949 and then 122,603 violations, against r29's 180,975 and 85,006) before it was stopped
 at the session's end; no ECO, finish stage or sign-off run has read it, so every routed timing, power and sign-off
 figure below is of the RTL before it, which added the port path changes of the specification's timing repair section
-to the RTL of r20 (`a863504`). On the global routes of the current RTL (r35, both corners loaded): the base has no
-overflow, setup -85.6 ps (196 endpoints) and hold -74.6 ps; the shortened outline has no overflow, setup -133.6 ps
-(63 endpoints) and hold -22.4 ps; the worst hold of both is the `ctl_rst_n` input to the control port's reset
-pipeline.
+to the RTL of r20 (`a863504`). On the global routes of the current RTL (r35, repeated in r36, both corners loaded):
+the base has no overflow, setup -85.6 ps (196 endpoints) and hold -74.6 ps; the shortened outline has no overflow, setup
+-133.6 ps (63 endpoints) and hold -22.4 ps. The worst hold of both, on the `ctl_rst_n` input to the control port's
+reset pipeline, is a misreading: with both corners loaded, the fast corner takes `ctl_clk`'s latency up to its clock
+gate from the slow one. Read one corner at a time on the trees (r36, `runs/r36_hold_corners_short_route.rst`),
+`ctl_rst_n` meets hold by 61.4 ps at FF, and the worst hold is -12.2 ps at FF on the base and -50.6 ps at FF on the
+shortened outline's `u_regs` scan inputs. The shortened outline's detailed routing on the current RTL (r36) ended its
+first pass with 216,951 violations and was stopped at the session's end.
 
 On that RTL the base `mee` was routed in detail through four passes in run r29 (`runs/r29_route.rst`) from r28's
 global routes, which left 36,351 violations of the router's rules, and run r30 (`runs/r30_signoff_continue.rst`)
@@ -84,7 +89,7 @@ within 3% (VDD 2.34%, VSS 1.77%), and routing, DRC and LVS failing on the router
 traced). r30's first attempt to give the route more passes (`make route-continue`) stopped in the router's first
 incremental pass on a pin without access point in its box (DRT-1231), as r12's ECO route had. With the wires of the
 nets at risk taken off first (`flow/route_strip.py`) a second continue passed that pass and was lost in its second
-with the machine. The shortened outline `mee_short` has not been routed in detail on either of the two latest RTLs;
+with the machine. The shortened outline `mee_short` has no finished detailed route on either of the two latest RTLs;
 its routed figures come from the RTL of `17080c3` (run r09, sign-off in run r10, **SIGNOFF OPEN**).
 
 What is closed:
@@ -119,16 +124,18 @@ What is closed:
 - Static drop on the base: sign-off's drop check passes on r29's routed base with r22's grid, VDD 2.34% and VSS
   1.77% at 180.7 mW at SS against 3% (r30, map in `doc/images/mee_base_drop.png`); an estimate, resting on the
   macros' specified power. The shortened outline's drop has not been read on its current grid.
-- On r29's routed base (r30) and on both routed levels of r10, sign-off's lock, design, bench, structure, coverage, equivalence, placement,
+- On r29's routed base (r30) and on both routed levels of r10, sign-off's lock, design, bench, structure, coverage,
+equivalence, placement,
   gate-level simulation, mutants, crossings, RTL match, grid, macros, power, parasitics, corners, exceptions,
   constrained, sdc and goals checks passed, and frozen on `mee_short`.
 
 What is open (also in `signoff/pending`):
 
-- Layout of the current RTL. Both outlines have their trees and global routes (r35); the base's detailed routing
-  (two passes in r35, 122,603 violations), the ECO, the finish stage and sign-off of both outlines are still to
-  run, once. The machine was replaced twice while the layout ran (r33 and r34 lost), so `build/` has started empty
-  in each session.
+- Layout of the current RTL. Both outlines have reached their trees and global routes in each of r33 to r36; the
+  base's detailed routing (two passes in r35, 122,603 violations), the shortened outline's (one pass in r36, 216,951
+  violations), the ECO, the finish stage and
+  sign-off of both outlines are still to run, once. The machine was replaced before each of r33 to r36, so `build/`
+  has started empty in each session, and the stages to the global routes take some 3 to 3.5 hours of a session.
 - Routing. r29's four passes on the RTL of `a863504` left 36,351 violations, 54% of them in three 36 um bins of the
   middle band (x 72 to 180 um, y 72 to 108 um) on wires that cross it (r29); r08 on the old floorplan left 12,949.
   A pass takes 64 to 82 min on eight threads and fills the machine's 47 GB, whatever the thread count (r28). The
@@ -164,7 +171,8 @@ What is open (also in `signoff/pending`):
   failed on three pending-buffer macros 24.5 to 28.5 ps ahead in r26 and passes since r28 (above), and
   global routing ends without overflow after 13 passes (2,706,480 um), where r08's kept 544 overflowing edges. Its
   timing after r26's tree carried the scan reorder's fault; with the fix, setup after the tree's repair is -127.5 ps
-  (TNS -41.9 ns, r27; -127.5 ps and -44.1 ns in r28). It has no detailed route. Its feed points in `signoff/mee_short.toml` were written from r22's trial floorplan
+  (TNS -41.9 ns, r27; -127.5 ps and -44.1 ns in r28). It has no finished detailed route (r36 stopped after its first
+  pass). Its feed points in `signoff/mee_short.toml` were written from r22's trial floorplan
   (r23).
 - Five mutants survive the bench on `4b1dc2c`, four of the 30 over all modules (26 of 30) and one of the 20 in
   control. None of them changes an output, so no document gives a rule that they break. On sign-off's own mutated
@@ -178,17 +186,32 @@ What is open (also in `signoff/pending`):
 
   | mutant | change | why no output changes |
   | --- | --- | --- |
-  | 4 | arrival of keystream block 1 from round unit 1 left out of entry 30's beat acceptance | unit 1 carries block 1 only when a line's blocks 0 to 2 start together in one phase, and block 3 leaves in a later phase, so that arrival never completes the keystream |
-  | 16 | dispatch idle held high in `STATUS.IDLE` | every request in dispatch or its replay queue is an accepted, unanswered request of the NoC slave, so the bit is already low |
-  | 26 | reset of `line[0]` in the pending buffer lost | the line address is read only while entry 0 is live, after commit has written it |
-  | 31 | the walker's `aes_received[0]` taken as set | a line job completes when all five blocks are in, a record pad when block 4 is in, and block 0 never arrives after the others |
-  | 107 (control) | the walker's transfer address loaded before the read port settles | every `d2d_` address and AES input taken from it follows a load made once the port has settled |
+  | 4 | arrival of keystream block 1 from round unit 1 left out of entry 30's beat acceptance | unit 1 carries block 1
+  only when a line's blocks 0 to 2 start together in one phase, and block 3 leaves in a later phase, so that arrival
+  never completes the keystream |
+  | 16 | dispatch idle held high in `STATUS.IDLE` | every request in dispatch or its replay queue is an accepted,
+  unanswered request of the NoC slave, so the bit is already low |
+  | 26 | reset of `line[0]` in the pending buffer lost | the line address is read only while entry 0 is live, after
+  commit has written it |
+  | 31 | the walker's `aes_received[0]` taken as set | a line job completes when all five blocks are in, a record pad
+  when block 4 is in, and block 0 never arrives after the others |
+  | 107 (control) | the walker's transfer address loaded before the read port settles | every `d2d_` address and AES
+  input taken from it follows a load made once the port has settled |
 
   Mutants 0 (the walker's shadow root never retired), 3 (the reset value of dispatch's replay cause inverted) and 99
   (the clear of pending entry 33's keystream flags enabled in every cycle) are proved equivalent by the mutants check.
   In a repeat of the check on a loaded machine, the proof of mutant 0 did not finish in its time, so mutant 0 counted
   as a survivor and mutant 31 was not drawn, with the same figures. Its output hash, taken as above, is identical
   with and without it.
+- Weaknesses found and not mended. The flow's hold repairs load both corners and so chase the misread `ctl_clk`
+  endpoints above; on the shortened outline's tree the repair stalled at -198.3 ps and kept 122 hold buffers for
+  1,066 failing endpoints, where a repair with the FF corner alone closed hold at both corners with 625 buffers but
+  took setup at SS from -59.9 ps to -96.2 ps (270 buffers and -75.5 ps with a setup margin of 120 ps at FF), because
+  it puts hold buffers on port paths that bind at SS (r36). The ECO stage's hold sessions, one corner each, meet the
+  same trade and have no setup session after them. The chains of the shortened outline cross from `clk` flops into
+  `ctl_clk` flops in `u_regs`, whose tree arrives some 110 ps later (r34). `scan_en` is buffered by a chain of 30
+  placement buffers, which the shift clock's 10 ns hides (r31). `ctl_rst_n` is budgeted from the core clock's mean
+  arrival, while it is sampled by `ctl_clk`.
 - The design is one flat level, so no flat-timing script across levels is needed.
 
 ## Sign-off
