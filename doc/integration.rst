@@ -7,10 +7,10 @@ clock, ``clk``, at 1.1 GHz (909 ps), makes its 550 MHz control clock from it, an
 what the chip must provide around the block and which view serves each step of your flow. Ports, registers and
 behaviour are in the Epsomite-MEE interface.
 
-The layout figures on this page come from two sources. Rows marked as the current RTL come from run r30: sign-off
-on the base outline's first detailed route of the current RTL (run r29), which still holds violations of the router's
-rules. The other rows come from the RTL of commit ``17080c3`` (runs r08 to r12), which is no longer the current RTL,
-and are stale. Both show the kind and size of each figure, and are replaced by those of the release run. The block is
+The layout figures on this page come from two sources, neither of them the current RTL (commit ``4b1dc2c``), of
+which no finished layout exists yet. Rows marked with the RTL of commit ``a863504`` come from run r30: sign-off on the
+base outline's first detailed route of that RTL (run r29), which still holds violations of the router's rules. The
+other rows come from the RTL of commit ``17080c3`` (runs r08 to r12). Both show the kind and size of each figure, and are replaced by those of the release run. The block is
 not signed off.
 
 Views
@@ -274,7 +274,7 @@ the earlier grid and from single points on a 40 um grid, which read the drop of 
      - worst drop, VDD
      - worst drop, VSS
      - run
-   * - ``mee``, current RTL and grid
+   * - ``mee``, RTL of ``a863504``, current grid
      - 240 (VDD) and 264 (VSS) points under 16 um pads, 40 um grid
      - 2.34% (14.7 mV), at ``u_pending_buffer.u_pend_data_7``
      - 1.77% (11.1 mV), at ``u_pend_data_1``
@@ -290,7 +290,7 @@ the earlier grid and from single points on a 40 um grid, which read the drop of 
      - 11.7% (73.5 mV), at ``u_pend_data_7``
      - r10
 
-The limit is 3% a rail. Sign-off's analysis of the current grid (r22's) on the routed base of the current RTL meets
+The limit is 3% a rail. Sign-off's analysis of the current grid (r22's) on the routed base of the RTL of ``a863504`` meets
 it at the slow corner's power of 180.7 mW and 0.63 V (r30, on a route that still holds router violations); the
 figures of r10 on the old grid miss it, and were analysed at the typical corner's power. The shortened outline has
 not been analysed on the current grid. The chip's own drop above
@@ -312,7 +312,7 @@ specified load at full activity: 2.0 mW for each of the nine ``fakeram7_64x256``
      - in the macros
      - leakage
      - run
-   * - ``mee``, current RTL
+   * - ``mee``, RTL of ``a863504``
      - SS
      - 180.7 mW
      - 130.6 mW

@@ -2,15 +2,14 @@
 
 Epsomite-MEE is an inline memory encryption and integrity engine for one die-to-die memory port. It encrypts every
 64-byte line with AES-128 in counter mode, tags it with a 64-bit Carter-Wegman MAC over GF(2^64), and checks every
-line
-that it reads back before the plaintext is released. Counters are split (a 64-bit major and 64 seven-bit minors for
+line that it reads back before the plaintext is released. Counters are split (a 64-bit major and 64 seven-bit minors for
 each 4 KB page), held in a 256-block counter cache, and authenticated by a counter tree of up to four levels under a
 root counter for each region. The block is one flat hardened level, `mee`, in ASAP7 at 1.1 GHz (909 ps) with 23 SRAM
 macros, and has a second outline, `mee_short`, for the change order that cedes a strip along the north edge.
 
 ![mee after routing, run r29](doc/images/mee_base_6_final.png)
 
-*`mee` of the current RTL after four detailed-routing passes (run r29) and the finish stage (run r30), drawn without
+*`mee` of the RTL of `a863504` after four detailed-routing passes (run r29) and the finish stage (run r30), drawn without
 its supply wires and routing: macros outlined and named, cells coloured by the unit in their name (most cells of the
 flat netlist carry none and are grey). The routing still holds 36,351 violations of the router's rules, most in the
 middle band between the counter macro rows where the tree walker (red) sits. The pictures are made by
@@ -24,7 +23,7 @@ overflow after 10 passes, `make congestion-map`). The routed `mee_short` is `doc
 
 Each figure names the run that made it; the runs are described in `runs/`. The bench, coverage and mutant figures
 come from sign-off's function checks, run as the last column says. Timing, power, drop, DRC and LVS figures of the
-routed base on the current RTL come from the whole sign-off run of r30 (`signoff run signoff/mee.toml`, on r29's
+routed base on the RTL of `a863504` come from the whole sign-off run of r30 (`signoff run signoff/mee.toml`, on r29's
 routed database with its router violations); those of the RTL of `17080c3` from the whole sign-off runs of r10 (on
 the databases of r08 and r09), which both ended SIGNOFF OPEN. Skew and insertion figures come from the own clock
 report with the flow's extracted parasitics. Figures before routing are from the flow's own reports,
@@ -32,15 +31,15 @@ with placement parasitics.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`, current RTL (r29's route, 36,351 router violations left): setup WNS -237.9 ps at SS (6,231 of 53,896 endpoints, 315.7 ns in all), -40.2 ps at TT (8 endpoints), met at FF, worst `lookup_line[18]` to `u_dispatch.s2_hazard` on a detoured wire; output setup -43.2 ps at SS on `scan_out[4]` (r30). On the RTL of `17080c3`: routed `mee` -642.8 ps at SS, -410.6 ps at TT, -276.0 ps at FF; routed `mee_short` -721.9 ps at SS, -205.4 ps at FF (r10) | r30 sign-off, r10 sign-off |
-| slack after the clock tree, current RTL | reported (flow's report) | with the port path changes: -66.2 ps at SS (TNS -6.0 ns) after the setup repair on the own trunk, -134.1 ps (TNS -9.1 ns) after the flow's hold repair, read with both corners loaded; -88.6 ps at SS alone; at placement with ideal clocks 0.4 ps after both repairs (r26). -109.8 ps (TNS -97.2 ns) after the repair on the global routes, from -172.1 ps (r26). With the macro sources measured again: -134.1 ps after the tree, -70.5 ps (TNS -24.1 ns) after the repair on the global routes, from -124.0 ps (r28). On the RTL of r20: -135.2 ps (TNS -78.3 ns) after the tree and -154.8 ps after the repair on the global routes (r24). The tree and global-routing databases of r21 to r26 had 4 functional pins moved by the scan reorder's fault (fixed, r26) | r26, r24, r28 |
+| core clock at SS with OCV | 909 ps, slack not negative | routed `mee`, RTL of `a863504` (r29's route, 36,351 router violations left): setup WNS -237.9 ps at SS (6,231 of 53,896 endpoints, 315.7 ns in all), -40.2 ps at TT (8 endpoints), met at FF, worst `lookup_line[18]` to `u_dispatch.s2_hazard` on a detoured wire; output setup -43.2 ps at SS on `scan_out[4]` (r30). On the RTL of `17080c3`: routed `mee` -642.8 ps at SS, -410.6 ps at TT, -276.0 ps at FF; routed `mee_short` -721.9 ps at SS, -205.4 ps at FF (r10) | r30 sign-off, r10 sign-off |
+| slack after the clock tree | reported (flow's report) | current RTL (`4b1dc2c`), both corners loaded: -111.1 ps at SS after the tree's repairs and -85.6 ps (TNS -7.7 ns, 196 endpoints) after the repair on the global routes of `mee`; -133.6 ps (TNS -7.2 ns, 63 endpoints) on the global routes of `mee_short` (r35, repeated in r36). RTL of `a863504`, with the port path changes: -66.2 ps at SS (TNS -6.0 ns) after the setup repair on the own trunk, -134.1 ps (TNS -9.1 ns) after the flow's hold repair, read with both corners loaded; -88.6 ps at SS alone; at placement with ideal clocks 0.4 ps after both repairs (r26). -109.8 ps (TNS -97.2 ns) after the repair on the global routes, from -172.1 ps (r26). With the macro sources measured again: -134.1 ps after the tree, -70.5 ps (TNS -24.1 ns) after the repair on the global routes, from -124.0 ps (r28). On the RTL of r20: -135.2 ps (TNS -78.3 ns) after the tree and -154.8 ps after the repair on the global routes (r24). The tree and global-routing databases of r21 to r26 had 4 functional pins moved by the scan reorder's fault (fixed, r26) | r35, r36, r26, r24, r28 |
 | placed slack at SS, trial netlist | -45 ps or better (5% of the period), `scan_en` held low | -29.5 ps on the RTL of r20 with the committed flow (138 endpoints, -1.41 ns; hold 10.9 ps); -34.1 ps after the first repair alone; -77.9 ps in r16 before the placement bounds | r20, r16 |
-| hold | slack not negative at SS and FF | routed `mee`, current RTL: -5.3 ps at FF in `func` (3 endpoints), met at SS and TT; in `shift` -86.3 ps at SS, -73.8 ps at TT, -69.4 ps at FF (61 to 68 endpoints, `cfg_awaddr` and `cfg_araddr` to `u_regs`), before any ECO (r30). On the RTL of `17080c3`: routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r30 sign-off, r10 sign-off, r26, r24, r23 |
-| clock skew | at most 10% of the period (own target) | routed `mee`, current RTL: 119.2 ps at SS, 85.7 ps at FF (own clock report on the flow's extracted parasitics, r30); sign-off's port registers up to 69.3 ps from the clock mean at SS against 45.45 ps (8 of 1,088), clock slew 102.3 ps at TT on 12 clock pins against 60 ps (r30). On the RTL of `17080c3`: routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 48.3 and 28.6 with the port path changes (r26), 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
-| insertion delay | at most 450 ps at SS (own target) | routed `mee`, current RTL: 410.1 ps mean, 488.8 ps latest at SS; `ctl_clk` 461.2 ps latest (r30). On the RTL of `17080c3`: routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
-| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`, current RTL: from 11.0 ps behind to 68.8 ps ahead at SS, 6 of 33 pins under 30 ps (counter-data macros 4 to 7, counter tags 2 and 3; r30). On the RTL of `17080c3`: routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r30, r08, r09, r26, r24 |
-| global routing | no overflow, at a derating under which detailed routing converges | at the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current floorplan at r08's derating: no overflow after 11 passes with the port path changes (r26, 2,749,446 um), and on r20's RTL (r24, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r08, r26, r24, r23, r22 |
-| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; current RTL and floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); sign-off's routing check on that route: 36,133 markers of the router's rules, 9,067 traced shorts, no open net (r30); continued in r30, the route stopped in its first incremental pass on a pin without access point in its box (DRT-1231, as r12's ECO route did), and `flow/route_strip.py` now takes the wires off the 1,912 nets at risk before a continued or ECO route, with which a second continue passed the first incremental pass and reached 60% of the second (50,928 violations) before the machine was lost (r30); 204,126 after the first pass on r22's tree (r23) | r08, r09, r23, r29, r30; r30 and r10 sign-off |
+| hold | slack not negative at SS and FF | current RTL, on the trees read one corner at a time (placement parasitics): -12.2 ps at FF and 10.9 ps at SS on `mee`, -50.6 ps at FF and -46.4 ps at SS on `mee_short` (r36). Routed `mee`, RTL of `a863504`: -5.3 ps at FF in `func` (3 endpoints), met at SS and TT; in `shift` -86.3 ps at SS, -73.8 ps at TT, -69.4 ps at FF (61 to 68 endpoints, `cfg_awaddr` and `cfg_araddr` to `u_regs`), before any ECO (r30). On the RTL of `17080c3`: routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r36, r30 sign-off, r10 sign-off, r26, r24, r23 |
+| clock skew | at most 10% of the period (own target) | routed `mee`, RTL of `a863504`: 119.2 ps at SS, 85.7 ps at FF (own clock report on the flow's extracted parasitics, r30); sign-off's port registers up to 69.3 ps from the clock mean at SS against 45.45 ps (8 of 1,088), clock slew 102.3 ps at TT on 12 clock pins against 60 ps (r30). On the RTL of `17080c3`: routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 48.3 and 28.6 with the port path changes (r26), 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
+| insertion delay | at most 450 ps at SS (own target) | routed `mee`, RTL of `a863504`: 410.1 ps mean, 488.8 ps latest at SS; `ctl_clk` 461.2 ps latest (r30). On the RTL of `17080c3`: routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
+| macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`, RTL of `a863504`: from 11.0 ps behind to 68.8 ps ahead at SS, 6 of 33 pins under 30 ps (counter-data macros 4 to 7, counter tags 2 and 3; r30). On the RTL of `17080c3`: routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r30, r08, r09, r26, r24 |
+| global routing | no overflow, at a derating under which detailed routing converges | current RTL at r08's derating: no overflow on `mee` (2,793,302 um) and `mee_short` (2,714,510 um), which detailed routing did not hold (r35, r36). At the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current floorplan at r08's derating: no overflow after 11 passes with the port path changes (r26, 2,749,446 um), and on r20's RTL (r24, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r35, r36, r08, r26, r24, r23, r22 |
+| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; RTL of `a863504` and the current floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); sign-off's routing check on that route: 36,133 markers of the router's rules, 9,067 traced shorts, no open net (r30); continued in r30, the route stopped in its first incremental pass on a pin without access point in its box (DRT-1231, as r12's ECO route did), and `flow/route_strip.py` now takes the wires off the 1,912 nets at risk before a continued or ECO route, with which a second continue passed the first incremental pass and reached 60% of the second (50,928 violations) before the machine was lost (r30); 204,126 after the first pass on r22's tree (r23); current RTL: 221,949 and 122,603 violations after the first two passes of `mee`, stopped in the third (r35), 216,951 after the first pass of `mee_short`, stopped (r36) | r08, r09, r23, r29, r30, r35, r36; r30 and r10 sign-off |
 | sustained rate on counter hits | at most 18 cycles a line | 16.91 cycles a line on the RTL of `4b1dc2c` (17.11 before it); 25.17 with two round units, where the rate is not required | bench `test=workload`; `make bench-two-units` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register, with three and with two round units (two gave 45 before `4b1dc2c`) | bench `test=latency`; `make bench-two-units` |
 | loaded keystream latency | reported | 67.4 cycles on the RTL of `4b1dc2c` (75.4 before it) | bench `test=workload` |
@@ -54,12 +53,12 @@ with placement parasitics.
 | scan | 16 chains, each flushed | 16 chains of 1,565 or 1,566 flops pass the shift simulation on the routed netlists of `mee` and `mee_short` | r08, r09 |
 | line and branch coverage | at least 90% | 99.0% of lines, 97.8% of branches on the RTL and bench of `4b1dc2c`; 98.5% and 97.3% with the port path changes before it | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants` |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30 (86.7%) and 19 of 20 (95%) on `4b1dc2c`, whose new text drew another set; the survivors are mutants 4 (the pending buffer's arriving-block term of the beat acceptance, `mee_pending_buffer.sv` line 464, stuck at 0), 16 (`disp_idle` in `STATUS`), 26 (a line flag's clear) and 31 (the walker's `aes_received[0]`), and control mutant 107 (the walker's `port_settled` wait); 27 of 30 and 19 of 20 with the port path changes before it | `signoff run signoff/mee.toml --only lock,design,bench,coverage,mutants`; `make ci` on a clean clone of `ed3121d` |
-| equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on r29's routed `mee` of the current RTL (r30), and on both routed levels of the RTL of `17080c3`, with frozen on `mee_short` (r10) | r30 sign-off, r10 sign-off |
-| power on the workload at 909 ps | reported | routed `mee`, current RTL: 180.7 mW at SS on sign-off's workload, 130.6 mW of it in the 23 macros, 7.57 mW leakage (r30); on the RTL of `17080c3`: `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r30 sign-off, r10 sign-off |
-| IR drop | at most 3% at the workload's power | routed `mee`, current RTL, grid of r22: VDD 2.34% (14.7 mV at `u_pend_data_7`), VSS 1.77% (11.1 mV at `u_pend_data_1`) at 181 mW, SS, 0.63 V, within the limit; an estimate, since the macros' power is the specified figure (r30). On the RTL of `17080c3` and the old grid: `mee` VDD 16.5%, VSS 12.5%; `mee_short` VDD 16.4%, VSS 11.7% (r10) | r30 sign-off, r10 sign-off |
-| DRC | no marker | routed `mee`, current RTL: 15 of 18 items fail on the deck's 137 of 684 windows (M4.S.2 620 markers, M4.AUX.3 263, M4.S.1 240, M5.S.2 132 and more; r30). On the RTL of `17080c3`: `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more); `mee_short`: 16 of 19 items fail on 130 of 648 windows (M4.S.2 1,311 markers and more) | r30 sign-off, r10 sign-off |
-| LVS | clean | routed `mee`, current RTL: 1,080 shorts, VDD to VSS among them (r30). On the RTL of `17080c3`: `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass; `mee_short`: 573 shorts, VDD to VSS among them | r30 sign-off, r10 sign-off |
-| slew and capacitance | Liberty's and the SDC's limits | routed `mee`, current RTL: 1,601 pins over the slew limit at SS (813 at TT, 928 at FF), worst 0.537 ns against 0.32 ns; capacitance and fanout pass (r30). On the RTL of `17080c3`: `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance; `mee_short`: 1,125 pins over the slew limit at SS, 5 over their capacitance | r30 sign-off, r10 sign-off |
+| equivalence, RTL match, gate simulation, crossings, structure, placement, grid, macros, power, parasitics, corners, constraints | pass | pass on r29's routed `mee` of the RTL of `a863504` (r30), and on both routed levels of the RTL of `17080c3`, with frozen on `mee_short` (r10) | r30 sign-off, r10 sign-off |
+| power on the workload at 909 ps | reported | routed `mee`, RTL of `a863504`: 180.7 mW at SS on sign-off's workload, 130.6 mW of it in the 23 macros, 7.57 mW leakage (r30); on the RTL of `17080c3`: `mee`: 173.2 mW at the typical corner, 130.5 mW of it in the 23 macros, 6.05 mW leakage; `mee_short`: 172.7 mW, 130.4 mW in the macros; estimates, resting on the macros' typical-only models and the specified macro power | r30 sign-off, r10 sign-off |
+| IR drop | at most 3% at the workload's power | routed `mee`, RTL of `a863504`, grid of r22: VDD 2.34% (14.7 mV at `u_pend_data_7`), VSS 1.77% (11.1 mV at `u_pend_data_1`) at 181 mW, SS, 0.63 V, within the limit; an estimate, since the macros' power is the specified figure (r30). On the RTL of `17080c3` and the old grid: `mee` VDD 16.5%, VSS 12.5%; `mee_short` VDD 16.4%, VSS 11.7% (r10) | r30 sign-off, r10 sign-off |
+| DRC | no marker | routed `mee`, RTL of `a863504`: 15 of 18 items fail on the deck's 137 of 684 windows (M4.S.2 620 markers, M4.AUX.3 263, M4.S.1 240, M5.S.2 132 and more; r30). On the RTL of `17080c3`: `mee`: 14 judged rules broken on 137 of 684 windows (M4.S.2 242 markers, M4.S.1 114, M4.AUX.3 111 and more); `mee_short`: 16 of 19 items fail on 130 of 648 windows (M4.S.2 1,311 markers and more) | r30 sign-off, r10 sign-off |
+| LVS | clean | routed `mee`, RTL of `a863504`: 1,080 shorts, VDD to VSS among them (r30). On the RTL of `17080c3`: `mee`: 868 shorts, VDD to VSS among them; opens, ports and wells pass; `mee_short`: 573 shorts, VDD to VSS among them | r30 sign-off, r10 sign-off |
+| slew and capacitance | Liberty's and the SDC's limits | routed `mee`, RTL of `a863504`: 1,601 pins over the slew limit at SS (813 at TT, 928 at FF), worst 0.537 ns against 0.32 ns; capacitance and fanout pass (r30). On the RTL of `17080c3`: `mee`: 1,885 pins over the slew limit at SS, worst 0.956 ns on the scan enable; one pin 0.7 fF over its capacitance; `mee_short`: 1,125 pins over the slew limit at SS, 5 over their capacitance | r30 sign-off, r10 sign-off |
 
 ## Status
 
@@ -105,8 +104,8 @@ What is closed:
   most one way, which the one-hot data select relies on, and fails on two patched RTL copies. Both Murphi models pass
   (`make model`).
 - The floorplan gives each counter macro's pin edge a channel of its own, turns the read data toward the band and
-  keeps cells off the pins' side of each channel. The flow's global routing of the current RTL ends without overflow
-  after 11 passes at the derating of r08 (r24).
+  keeps cells off the pins' side of each channel. The flow's global routing ends without overflow at the derating of r08 on
+  the current RTL, both outlines (r35, r36), and on the RTL of r20 after 11 passes (r24).
 - The clock tree's top is the project's own trunk (`flow/clock_trunk.tcl`), with the builder making only the leaves,
   and each macro's clock buffer takes its source among the tree nets that keep the macro pin inside the window. At
   placement parasitics the clock report passes on r26's tree: register skew 48.3 ps at SS and 28.6 ps at FF, latest
@@ -116,17 +115,16 @@ What is closed:
   With the sources measured again before each retargeting (r28, `3b7166e`) the report passes on both outlines:
   the base's macro pins 39.2 to 60.3 ps ahead, the shortened outline's 36.6 to 70.2 ps (skew 50.7 ps at SS, latest
   insertion 424.3 ps).
-- Hold after the tree's repair, read one corner at a time at placement parasitics: 9.7 ps at FF and 22.7 ps at SS,
-  with 2,716 hold buffers (r26).
+- Hold after the tree's repair on the RTL of `a863504`, read one corner at a time at placement parasitics: 9.7 ps at FF
+  and 22.7 ps at SS, with 2,716 hold buffers (r26).
 - The own checks are written and each has been seen to fail on a bad input: the four-state reset check, the floorplan
   rule script (which also fails r21's arrangement now), the Vt mix, the clock report, the pin comparison, the scan
   shift simulation, the one-hot check, and the views' readback (`make check-views-fault`).
 - Static drop on the base: sign-off's drop check passes on r29's routed base with r22's grid, VDD 2.34% and VSS
   1.77% at 180.7 mW at SS against 3% (r30, map in `doc/images/mee_base_drop.png`); an estimate, resting on the
   macros' specified power. The shortened outline's drop has not been read on its current grid.
-- On r29's routed base (r30) and on both routed levels of r10, sign-off's lock, design, bench, structure, coverage,
-equivalence, placement,
-  gate-level simulation, mutants, crossings, RTL match, grid, macros, power, parasitics, corners, exceptions,
+- On r29's routed base of the RTL of `a863504` (r30) and on both routed levels of r10, sign-off's lock, design,
+  bench, structure, coverage, equivalence, placement, gate-level simulation, mutants, crossings, RTL match, grid, macros, power, parasitics, corners, exceptions,
   constrained, sdc and goals checks passed, and frozen on `mee_short`.
 
 What is open (also in `signoff/pending`):
@@ -147,7 +145,7 @@ What is open (also in `signoff/pending`):
   the band is east-west demand: some 4,300 nets cross each vertical cut between the counter columns (r23), where the
   macro rows leave M6 as the only east-west layer. Counter macros turned by 90 degrees get no pin access (DRT-0073)
   and stay upright.
-- Timing. Sign-off on r29's routed base: -237.9 ps at SS (6,231 endpoints, 315.7 ns), -40.2 ps at TT, met at FF;
+- Timing. Sign-off on r29's routed base (RTL of `a863504`): -237.9 ps at SS (6,231 endpoints, 315.7 ns), -40.2 ps at TT, met at FF;
   the worst path is r28's detoured `lookup_line[18]` to `u_dispatch.s2_hazard` (-225.2 ps on the saved global
   routes, r29). The flow's OpenRCX reading of that route (+57.6 ps, r29) was wrong and is not used. The failing
   families on the global routes start at `commit_key`, `commit_entry`, `u_counter_cache.s2_index` and
@@ -159,12 +157,12 @@ What is open (also in `signoff/pending`):
   flops from r21 to r26, where a placement buffer on a chain's last flop also fed logic. It is fixed, and
   `make check-reorder` in CI fails on the old behaviour (r26). Every tree and global-routing database before the
   fix carries those wrong connections; the tree stage ran again with the fix and gave the same timing (r27).
-- Clock tree, routed base (r30): register skew 119.2 ps at SS against 91 ps, latest insertion 488.8 ps against
+- Clock tree, routed base of the RTL of `a863504` (r30): register skew 119.2 ps at SS against 91 ps, latest insertion 488.8 ps against
   450 ps, 6 of 33 macro clock pins under the 30 ps lead (one 11.0 ps behind), 8 port registers over 45.45 ps from
   the mean and 12 clock pins over 60 ps of slew at TT.
-- Hold, routed base (r30): -5.3 ps at FF in `func` on 3 scan inputs; -86.3 ps at SS in `shift` on 61 paths from
+- Hold, routed base of the RTL of `a863504` (r30): -5.3 ps at FF in `func` on 3 scan inputs; -86.3 ps at SS in `shift` on 61 paths from
   the `cfg_` address inputs to `u_regs`.
-- Slew, routed base (r30): 1,601 pins over 0.32 ns at SS, worst 0.537 ns; capacitance and fanout pass.
+- Slew, routed base of the RTL of `a863504` (r30): 1,601 pins over 0.32 ns at SS, worst 0.537 ns; capacitance and fanout pass.
 - Static drop of the shortened outline: not read on the current grid; r10 read 16.4% on the old grid.
 - The shortened outline was built from r26's base placement through global routing: it starts at 55.56% (the rule
   script passes for its outline), the pin comparison with the base's placement passes, its tree's clock report
@@ -186,17 +184,11 @@ What is open (also in `signoff/pending`):
 
   | mutant | change | why no output changes |
   | --- | --- | --- |
-  | 4 | arrival of keystream block 1 from round unit 1 left out of entry 30's beat acceptance | unit 1 carries block 1
-  only when a line's blocks 0 to 2 start together in one phase, and block 3 leaves in a later phase, so that arrival
-  never completes the keystream |
-  | 16 | dispatch idle held high in `STATUS.IDLE` | every request in dispatch or its replay queue is an accepted,
-  unanswered request of the NoC slave, so the bit is already low |
-  | 26 | reset of `line[0]` in the pending buffer lost | the line address is read only while entry 0 is live, after
-  commit has written it |
-  | 31 | the walker's `aes_received[0]` taken as set | a line job completes when all five blocks are in, a record pad
-  when block 4 is in, and block 0 never arrives after the others |
-  | 107 (control) | the walker's transfer address loaded before the read port settles | every `d2d_` address and AES
-  input taken from it follows a load made once the port has settled |
+  | 4 | arrival of keystream block 1 from round unit 1 left out of entry 30's beat acceptance | unit 1 carries block 1 only when a line's blocks 0 to 2 start together in one phase, and block 3 leaves in a later phase, so that arrival never completes the keystream |
+  | 16 | dispatch idle held high in `STATUS.IDLE` | every request in dispatch or its replay queue is an accepted, unanswered request of the NoC slave, so the bit is already low |
+  | 26 | reset of `line[0]` in the pending buffer lost | the line address is read only while entry 0 is live, after commit has written it |
+  | 31 | the walker's `aes_received[0]` taken as set | a line job completes when all five blocks are in, a record pad when block 4 is in, and block 0 never arrives after the others |
+  | 107 (control) | the walker's transfer address loaded before the read port settles | every `d2d_` address and AES input taken from it follows a load made once the port has settled |
 
   Mutants 0 (the walker's shadow root never retired), 3 (the reset value of dispatch's replay cause inverted) and 99
   (the clear of pending entry 33's keystream flags enabled in every cycle) are proved equivalent by the mutants check.
