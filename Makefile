@@ -11,8 +11,9 @@ OPENROAD ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # DFFHQx4 has no scan twin, and the platform file overwrites DONT_USE_CELLS, so it is given here.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# The trial variants 'band' and 'stagger' read flow/band.mk and flow/stagger.mk, which include flow/config.mk
-TRIAL_VARIANTS := band stagger
+# The trial variants 'band', 'stagger' and 'pad' read flow/band.mk, flow/stagger.mk and flow/pad.mk, which include
+# flow/config.mk
+TRIAL_VARIANTS := band stagger pad
 ifneq ($(filter $(FLOW_VARIANT),$(TRIAL_VARIANTS)),)
 DESIGN_CONFIG := $(ROOT)/flow/$(FLOW_VARIANT).mk
 else
@@ -45,9 +46,12 @@ endif
 ifeq ($(FLOW_VARIANT),stagger)
 FLOORPLAN_INPUTS += flow/stagger.mk flow/macros_stagger.tcl
 endif
+ifeq ($(FLOW_VARIANT),pad)
+FLOORPLAN_INPUTS += flow/pad.mk
+endif
 PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/port_bounds.tcl flow/port_bounds_release.tcl
 CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/clock_gate_split.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/scan_chains.tcl flow/scan_reorder.tcl \
-  flow/vt_swap.tcl flow/repair_again.tcl
+  flow/vt_swap.tcl flow/repair_again.tcl flow/hold_repair.tcl
 GRT_INPUTS := flow/grt.mk flow/route_pre.tcl
 ROUTE_INPUTS := flow/route.mk flow/route_snapshots.tcl flow/route_continue.tcl flow/route_strip.py flow/route_strip.tcl
 
@@ -72,9 +76,18 @@ place: floorplan
 	$(ORFS) place
 	$(STAMP) write $(RESULTS) place $(PLACE_INPUTS)
 
+# Hold is repaired after ORFS's tree stage (flow/hold_repair.tcl): with both corners loaded and ctl_clk's paths left
+# out, then at each corner alone, slow before fast. The fast session writes the stage's database.
+HOLD_STEPS := 4_2_hold_both:4_1_cts:slow,fast 4_3_hold_slow:4_2_hold_both:slow 4_4_hold_fast:4_3_hold_slow:fast
 cts: place
 	$(STAMP) check $(RESULTS) cts $(CTS_INPUTS)
 	$(ORFS) cts
+	$(STAMP) fresh $(RESULTS) cts $(CTS_INPUTS) || for step in $(HOLD_STEPS); do \
+	  set -- $$(echo $$step | tr : ' '); \
+	  MEE_HOLD_INPUT=$$2.odb MEE_HOLD_OUTPUT=$$1.odb $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_repair.tcl \
+	    CORNERS="$$(echo $$3 | tr , ' ')" RUN_LOG_NAME_STEM=$$1 || exit 1; \
+	done
+	$(STAMP) fresh $(RESULTS) cts $(CTS_INPUTS) || cp $(RESULTS)/4_4_hold_fast.odb $(RESULTS)/4_cts.odb
 	$(STAMP) write $(RESULTS) cts $(CTS_INPUTS)
 
 grt: cts

@@ -9,6 +9,9 @@ export POST_CTS_TCL = $(MEE_ROOT)/flow/cts_post.tcl
 # Repair after the SDC is read again on the built tree, in the POST_CTS_TCL hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# The last hold session, at FF alone (flow/hold_repair.tcl), keeps this much setup slack at FF on the paths that it
+# buffers, to leave some of the slow corner's setup, which it does not see
+export MEE_HOLD_FAST_SETUP_MARGIN = 250
 export SETUP_SLACK_MARGIN = 0
 
 # Macro clock branch, ahead of the register tree's mean at SS: 60 ps to start with, then each macro's own lead

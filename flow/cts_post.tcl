@@ -278,11 +278,11 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 # Swap the logic of short paths to SLVT, as at placement
 source $::env(MEE_ROOT)/flow/vt_swap.tcl
 
-# Repair setup, then hold at both corners, and legalise. Setup repair is bounded, because the clock gates'
-# enable checks hold the worst slack and every endpoint would otherwise be visited.
+# Repair setup and legalise. Setup repair is bounded, because the clock gates' enable checks hold the worst slack
+# and every endpoint would otherwise be visited. Hold is repaired afterwards one corner a session
+# (flow/hold_repair.tcl).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(MEE_CTS_TNS_END_PERCENT) \
   -max_iterations $::env(MEE_CTS_SETUP_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -34,3 +34,12 @@ if {[info commands ::mee_global_route] eq ""} {
     ::mee_global_route {*}$args
   }
 }
+
+# Repair setup alone on the global routes. With both corners loaded the fast corner takes ctl_clk's latency up to its
+# clock gate from the slow one, so hold read here is wrong (run r36), and the ECO repairs hold one corner a session.
+if {[info commands ::mee_repair_timing_helper] eq "" && [info commands ::repair_timing_helper] ne ""} {
+  rename ::repair_timing_helper ::mee_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::mee_repair_timing_helper -setup {*}$args
+  }
+}
