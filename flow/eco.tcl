@@ -248,7 +248,8 @@ switch -glob $step {
     repair_timing -setup {*}$::env(MEE_ECO_SETUP_ARGS) -verbose
   }
   *_hold {
-    repair_timing -hold -hold_margin $::env(MEE_ECO_HOLD_MARGIN) -verbose
+    set setup_margin [expr {$corner eq "fast" ? $::env(MEE_ECO_FAST_SETUP_MARGIN) : 0}]
+    repair_timing -hold -hold_margin $::env(MEE_ECO_HOLD_MARGIN) -setup_margin $setup_margin -verbose
   }
   default {
     error "eco: no repair for step $step"
