@@ -447,6 +447,19 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - 216,951 router violations after the first pass (``mee_short``), stopped there
      - as r32
      - as r33
+   * - r37
+     - as r33, flow of ``824cee8``
+     - ``mee`` to global routing with the tree stage's hold sessions, and its first detailed-routing pass; trial
+       ``pad`` (a free site beside every cell) to its first detailed-routing pass; the ECO's steps on global routes
+       with placement estimates
+     - -131.2 after the repair on global routes (``mee``), -293.5 (``pad``); -111.3 (``mee``) and -83.1 (``pad``)
+       at SS alone after the tree
+     - -76,199 at SS alone on ``mee``'s saved global routes
+     - after the tree's hold sessions, one corner at a time: 10.0 at FF and 25.0 at SS (``mee``)
+     - 0 on both
+     - 213,459 router violations after the first pass (``pad``), stopped there
+     - as r32
+     - as r33
 
 Records
 -------
@@ -498,3 +511,6 @@ Records
 - ``r36_hold_corners_short_route.rst``: the trees' hold read one corner at a time (the flow's worst hold on
   ``ctl_rst_n`` comes from loading both corners), trials of a one-corner hold repair, and the shortened outline's
   first detailed routing on the mended RTL
+- ``r37_hold_sessions_pad.rst``: hold repaired in sessions after the tree (both corners without ``ctl_clk``'s paths,
+  then each corner alone), the ECO's hold sessions slow before fast with a setup session after them, tried on global
+  routes with placement estimates, and a free site beside every cell tried to the first detailed-routing pass
