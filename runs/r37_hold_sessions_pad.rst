@@ -76,8 +76,20 @@ with placement estimates in place of extracted parasitics (``flow/trials/eco_est
 The last database read at the other corners and modes (three more sessions of ``flow/eco.tcl``, whose first line is
 the reading): hold 5.1 ps at FF in ``func`` and in ``shift``, 18.3 ps at SS in ``shift``; setup 84.2 ps at FF. Hold
 met at every corner and mode and the hold sessions left the slow setup where the setup session had put it. The setup
-left (-43.7 ps at SS) is the setup repair's limit on these paths, not a cost of hold. These are placement estimates
-on a database without detailed routes; the apply session and the ECO route did not run.
+left (-43.7 ps at SS) is the setup repair's limit on these paths, not a cost of hold.
+
+The same on the base's global routes with the committed hold order (22 min)::
+
+    eco: 1_design before: setup -102.3 ps (TNS -3150 ps, 102 endpoints), hold 25.3 ps (0 endpoints)
+    eco: 2_setup after: setup -76.8 ps (TNS -539 ps, 26 endpoints), hold 25.3 ps (0 endpoints)
+    eco: 3_hold before: setup 5835.9 ps (TNS 0 ps, 0 endpoints), hold -83.2 ps (63 endpoints)
+    eco: 5_hold before: setup 7530.5 ps (TNS 0 ps, 0 endpoints), hold -18.8 ps (48 endpoints)
+    eco: 7_setup before: setup -76.8 ps (TNS -539 ps, 26 endpoints), hold 28.5 ps (0 endpoints)
+    eco: 7_setup after: setup -64.8 ps (TNS -477 ps, 23 endpoints), hold 28.5 ps (0 endpoints)
+
+Read afterwards: hold 6.5 ps at FF in ``func``, 5.0 ps at FF in ``shift``, 28.5 ps at SS in ``shift``; setup 90.3 ps
+at FF. Both trials are placement estimates on databases without detailed routes; the apply session and the ECO route
+did not run.
 
 Cell padding (trial variant ``pad``)
 ------------------------------------

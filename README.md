@@ -83,8 +83,8 @@ first pass with 216,951 violations and was stopped at the session's end.
 The tree stage now repairs hold in sessions of its own after the tree, first with both corners loaded and
 `ctl_clk`'s paths left out, then at each corner alone (run r37, `runs/r37_hold_sessions_pad.rst`). On the base's tree
 hold meets at both corners read alone (25.0 ps at SS, 10.0 ps at FF) with 2,681 buffers, and setup at SS stays at
--111.3 ps. The ECO's hold sessions go slow before fast, and a setup session at SS follows them; tried on global routes
-with placement estimates, they met hold at every corner and mode and left -43.7 ps of setup at SS. A free site beside
+-111.3 ps. The ECO's hold sessions go slow before fast, and a setup session at SS follows them; tried on the base's global routes
+with placement estimates, they met hold at every corner and mode and left -64.8 ps of setup at SS (TNS -477 ps). A free site beside
 every cell (trial variant `pad`) left 213,459 violations after the first detailed-routing pass, with the keep-outs
 and shorts on M2 within 5% of r36's, so it was not taken into the flow.
 
