@@ -449,15 +449,16 @@ Each row is one run of the flow on the full-size ``mee``. Times are at the SS co
      - as r33
    * - r37
      - as r33, flow of ``824cee8``
-     - ``mee`` to global routing with the tree stage's hold sessions, and its first detailed-routing pass; trial
-       ``pad`` (a free site beside every cell) to its first detailed-routing pass; the ECO's steps on global routes
+     - ``mee`` to global routing with the tree stage's hold sessions, and its first detailed-routing pass;
+       ``mee_short`` to its tree; trial ``pad`` (a free site beside every cell) to its first detailed-routing pass; the ECO's steps on global routes
        with placement estimates
      - -131.2 after the repair on global routes (``mee``), -293.5 (``pad``); -111.3 (``mee``) and -83.1 (``pad``)
        at SS alone after the tree
      - -76,199 at SS alone on ``mee``'s saved global routes
-     - after the tree's hold sessions, one corner at a time: 10.0 at FF and 25.0 at SS (``mee``)
+     - after the tree's hold sessions, one corner at a time: 10.0 at FF and 25.0 at SS (``mee``), 9.7 and 26.1
+       (``mee_short``)
      - 0 on both
-     - 213,459 router violations after the first pass (``pad``), stopped there
+     - 213,576 (``mee``) and 213,459 (``pad``) router violations after the first pass, stopped in the second
      - as r32
      - as r33
 

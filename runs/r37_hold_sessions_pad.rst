@@ -5,8 +5,8 @@ The machine had been replaced again, so ``build/`` started empty. Run r37 took t
 placement twice side by side (``make place NUM_CORES=7``): the base, and a trial variant ``pad`` (``flow/pad.mk``)
 with one site of padding on each side of every cell in global and detailed placement and a placement density of
 0.68. It then changed how hold is repaired after the tree and on the global routes, and the order of the ECO's
-steps, and tried both on the base and on ``pad``. Only ``pad`` was routed in detail, for one pass. The shortened
-outline was not run.
+steps, and tried both on the base and on ``pad``. Both were routed in detail for one pass, and the shortened outline
+was taken to its tree with the new hold sessions.
 
 Hold after the tree
 -------------------
@@ -42,6 +42,12 @@ routed database. Two versions ran on the base's tree, which is the same in both 
      - 25.0 ps
      - 10.0 ps
      - -111.3 ps, TNS -6,375 ps (295 endpoints)
+
+On the shortened outline's tree (``make scan-netlist`` and ``make cts FLOW_VARIANT=short``, 3 threads) the committed
+sessions added 230, 109 and 98 buffers and closed hold at both corners read alone (26.1 ps at SS, 9.7 ps at FF),
+with setup at SS at -59.9 ps (TNS -2,506 ps before the sessions, -2,704 ps after). Run r36 had read -50.6 ps at FF
+on the same tree's ``u_regs`` scan inputs after the flow's old repair, whose 122 buffers stalled on the misread
+``ctl_clk`` paths, and a repair at FF alone had cost -96.2 ps of setup at SS.
 
 The committed order closes hold at both corners read alone and costs 637 ps of TNS at SS, against 2,419 ps for the
 first version. Each session took 2 to 5 minutes. With the first version the base's global routes started their
@@ -123,7 +129,7 @@ the hold sessions above.
      - from -262.7 ps to -131.2 ps (committed hold order), RSZ-0062
      - from -367.6 ps to -293.5 ps (7,038 endpoints at the start), RSZ-0062
    * - first detailed-routing pass
-     - 221,949 in r35
+     - 213,576 in 57 min, 10 threads, 46.7 GB peak (committed hold order; 221,949 in r35)
      - 213,459 in 53 min, 11 threads, 46.3 GB peak
 
 ``pad``'s first pass by layer (the router's report, iteration 0)::
@@ -134,10 +140,11 @@ the hold sessions above.
     Short                0      3  26319   1654   9968    275   9012    270   1414    118   2897     25     89
     eolKeepOut           0      0  49227      0  16623      0  18172      0   2311      0    997      0     75
 
-Against the shortened outline's first pass in r36 (M2: 51,300 keep-outs, 26,374 shorts) the padding changed the M2
-figures by under 5%, so the M2 violations do not come from abutting cells. They follow the wires that cross the
-middle band, as r29 found. The route was stopped after its first pass (snapshot kept in ``build/`` only), and
-``pad`` is not taken into the flow.
+The base's first pass in this run, without padding, left M2 with 50,790 keep-outs and 26,682 shorts, and 213,576
+violations in all. The padding changed the total by 0.05% and the M2 figures by under 4%, so the M2 violations do
+not come from abutting cells. They follow the wires that cross the
+middle band, as r29 found. Both routes were stopped in their second pass (snapshots of the first kept in ``build/``
+only), and ``pad`` is not taken into the flow.
 
 ``pad``'s global routes read at SS alone (``flow/trials/grt_readback/setup_ss.tcl``): -212.9 ps with placement
 estimates and -409.6 ps (TNS -144.7 ns, 4,029 endpoints) with the global routes' parasitics. The worst paths end at
@@ -147,7 +154,7 @@ degraded slope, with the launch clock 110 ps later than the capture clock.
 Not run or not found
 --------------------
 
-- No detailed route of the base or of the shortened outline on this RTL, so no ECO on a routed database, no finish
-  stage and no sign-off.
-- The shortened outline's tree with the new hold sessions.
+- No detailed route of the base or of the shortened outline on this RTL beyond a first pass, so no ECO on a routed
+  database, no finish stage and no sign-off.
+- The shortened outline's global routes with the new hold sessions.
 - The cause of the global routes' worse starting setup against r34 (above).

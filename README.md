@@ -34,12 +34,12 @@ with placement parasitics.
 | core clock at SS with OCV | 909 ps, slack not negative | routed `mee`, RTL of `a863504` (r29's route, 36,351 router violations left): setup WNS -237.9 ps at SS (6,231 of 53,896 endpoints, 315.7 ns in all), -40.2 ps at TT (8 endpoints), met at FF, worst `lookup_line[18]` to `u_dispatch.s2_hazard` on a detoured wire; output setup -43.2 ps at SS on `scan_out[4]` (r30). On the RTL of `17080c3`: routed `mee` -642.8 ps at SS, -410.6 ps at TT, -276.0 ps at FF; routed `mee_short` -721.9 ps at SS, -205.4 ps at FF (r10) | r30 sign-off, r10 sign-off |
 | slack after the clock tree | reported (flow's report) | current RTL (`4b1dc2c`), both corners loaded: -111.1 ps at SS after the tree's repairs and -85.6 ps (TNS -7.7 ns, 196 endpoints) after the repair on the global routes of `mee`; -133.6 ps (TNS -7.2 ns, 63 endpoints) on the global routes of `mee_short` (r35, repeated in r36). With the tree stage's hold sessions (r37): -111.3 ps at SS alone after the tree, and -131.2 ps after the repair on the global routes of `mee`, both corners loaded. RTL of `a863504`, with the port path changes: -66.2 ps at SS (TNS -6.0 ns) after the setup repair on the own trunk, -134.1 ps (TNS -9.1 ns) after the flow's hold repair, read with both corners loaded; -88.6 ps at SS alone; at placement with ideal clocks 0.4 ps after both repairs (r26). -109.8 ps (TNS -97.2 ns) after the repair on the global routes, from -172.1 ps (r26). With the macro sources measured again: -134.1 ps after the tree, -70.5 ps (TNS -24.1 ns) after the repair on the global routes, from -124.0 ps (r28). On the RTL of r20: -135.2 ps (TNS -78.3 ns) after the tree and -154.8 ps after the repair on the global routes (r24). The tree and global-routing databases of r21 to r26 had 4 functional pins moved by the scan reorder's fault (fixed, r26) | r37, r35, r36, r26, r24, r28 |
 | placed slack at SS, trial netlist | -45 ps or better (5% of the period), `scan_en` held low | -29.5 ps on the RTL of r20 with the committed flow (138 endpoints, -1.41 ns; hold 10.9 ps); -34.1 ps after the first repair alone; -77.9 ps in r16 before the placement bounds | r20, r16 |
-| hold | slack not negative at SS and FF | current RTL, on the trees read one corner at a time (placement parasitics): 10.0 ps at FF and 25.0 ps at SS on `mee` after the tree stage's hold sessions (r37); before them -12.2 ps at FF and 10.9 ps at SS on `mee`, -50.6 ps at FF and -46.4 ps at SS on `mee_short` (r36). Routed `mee`, RTL of `a863504`: -5.3 ps at FF in `func` (3 endpoints), met at SS and TT; in `shift` -86.3 ps at SS, -73.8 ps at TT, -69.4 ps at FF (61 to 68 endpoints, `cfg_awaddr` and `cfg_araddr` to `u_regs`), before any ECO (r30). On the RTL of `17080c3`: routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r37, r36, r30 sign-off, r10 sign-off, r26, r24, r23 |
+| hold | slack not negative at SS and FF | current RTL, on the trees read one corner at a time (placement parasitics): 10.0 ps at FF and 25.0 ps at SS on `mee` and 9.7 ps at FF and 26.1 ps at SS on `mee_short` after the tree stage's hold sessions (r37); before them -12.2 ps at FF and 10.9 ps at SS on `mee`, -50.6 ps at FF and -46.4 ps at SS on `mee_short` (r36). Routed `mee`, RTL of `a863504`: -5.3 ps at FF in `func` (3 endpoints), met at SS and TT; in `shift` -86.3 ps at SS, -73.8 ps at TT, -69.4 ps at FF (61 to 68 endpoints, `cfg_awaddr` and `cfg_araddr` to `u_regs`), before any ECO (r30). On the RTL of `17080c3`: routed `mee`: -84.6 ps at SS, -99.0 ps at FF, on the scan inputs of the chains (2,022 and 3,263 endpoints); routed `mee_short`: -203.5 ps at SS, -140.5 ps at FF; after the tree, one corner at a time (placement parasitics): 9.7 ps at FF and 22.7 ps at SS after 2,716 hold buffers with the port path changes (r26), 9.8 ps and 19.9 ps after 2,079 on the RTL of r20 (r24); -11.4 ps at FF and 17.5 ps at SS on r22's tree (read in r23), whose -86.5 ps came from reading with both corners loaded | r37, r36, r30 sign-off, r10 sign-off, r26, r24, r23 |
 | clock skew | at most 10% of the period (own target) | routed `mee`, RTL of `a863504`: 119.2 ps at SS, 85.7 ps at FF (own clock report on the flow's extracted parasitics, r30); sign-off's port registers up to 69.3 ps from the clock mean at SS against 45.45 ps (8 of 1,088), clock slew 102.3 ps at TT on 12 clock pins against 60 ps (r30). On the RTL of `17080c3`: routed `mee`: 151.4 ps at SS, 124.5 ps at FF between registers of `clk`; routed `mee_short`: 252.1 and 169.9; current floorplan, tree at placement parasitics: 48.3 and 28.6 with the port path changes (r26), 66.7 and 40.4 on the own trunk (r24), 95.3 and 57.9 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
 | insertion delay | at most 450 ps at SS (own target) | routed `mee`, RTL of `a863504`: 410.1 ps mean, 488.8 ps latest at SS; `ctl_clk` 461.2 ps latest (r30). On the RTL of `17080c3`: routed `mee`: 543.0 ps mean, 619.8 ps latest at SS; routed `mee_short`: 548.5 and 714.3; current floorplan at placement parasitics: 407.3 and 428.9 with the port path changes (r26), 406.6 and 441.8 on the own trunk (r24), 516.1 and 559.6 on the builder's tree (r22) | r30, r08, r09, r26, r24, r22 |
 | macro clock offset | about 60 ps ahead of the register mean at SS | routed `mee`, RTL of `a863504`: from 11.0 ps behind to 68.8 ps ahead at SS, 6 of 33 pins under 30 ps (counter-data macros 4 to 7, counter tags 2 and 3; r30). On the RTL of `17080c3`: routed `mee`: 35.6 ps ahead on average, from 105.3 ps ahead to 43.0 ps behind, 6 of 33 pins behind; routed `mee_short`: 51.2 ps ahead on average, from 106.0 ps ahead to 39.3 ps behind, 4 of 33 behind; current floorplan at placement parasitics: 34.2 to 60.4 ps ahead at SS, all 33 pins in the window of 30 to 90 ps, with the new choice of their sources (r26); 14.7 to 61.7 ps, 22 of 33 under 30 ps, with the nearest source (r24) | r30, r08, r09, r26, r24 |
 | global routing | no overflow, at a derating under which detailed routing converges | current RTL at r08's derating: no overflow on `mee` (2,793,302 um) and `mee_short` (2,714,510 um), which detailed routing did not hold (r35, r36). At the lighter derating of r08: no overflow after 12 passes (`mee`), 544 overflowing track edges after 30 passes (`mee_short`), which detailed routing then did not hold; current floorplan at r08's derating: no overflow after 11 passes with the port path changes (r26, 2,749,446 um), and on r20's RTL (r24, and r23 on r22's tree); at 30% (M2), 25% (M3, M4) and 15% (M5 to M7), 5 passes: 19,339 overflowing track edges after r22's tree and 6,870 on its placement | r35, r36, r08, r26, r24, r23, r22 |
-| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; RTL of `a863504` and the current floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); sign-off's routing check on that route: 36,133 markers of the router's rules, 9,067 traced shorts, no open net (r30); continued in r30, the route stopped in its first incremental pass on a pin without access point in its box (DRT-1231, as r12's ECO route did), and `flow/route_strip.py` now takes the wires off the 1,912 nets at risk before a continued or ECO route, with which a second continue passed the first incremental pass and reached 60% of the second (50,928 violations) before the machine was lost (r30); 204,126 after the first pass on r22's tree (r23); current RTL: 221,949 and 122,603 violations after the first two passes of `mee`, stopped in the third (r35), 216,951 after the first pass of `mee_short`, stopped (r36); 213,459 after the first pass of `mee` with a free site beside every cell (trial `pad`, r37) | r08, r09, r23, r29, r30, r35, r36, r37; r30 and r10 sign-off |
+| detailed routing | no violation | 12,949 violations after four passes, most on M2 to M4 (`mee`); 62,778 after four passes (`mee_short`). Sign-off's routing check: 12,751 markers of the router's rules and 3,040 traced shorts (`mee`), 51,094 and 16,690 (`mee_short`); no open net on either; RTL of `a863504` and the current floorplan: 36,351 violations after four passes from r28's global routes (180,975, 85,006 and 84,467 after the first three; 54% in three 36 um bins of the middle band, x 72 to 180 um, y 72 to 108 um), every pass saved for `make route-continue` (r29); sign-off's routing check on that route: 36,133 markers of the router's rules, 9,067 traced shorts, no open net (r30); continued in r30, the route stopped in its first incremental pass on a pin without access point in its box (DRT-1231, as r12's ECO route did), and `flow/route_strip.py` now takes the wires off the 1,912 nets at risk before a continued or ECO route, with which a second continue passed the first incremental pass and reached 60% of the second (50,928 violations) before the machine was lost (r30); 204,126 after the first pass on r22's tree (r23); current RTL: 221,949 and 122,603 violations after the first two passes of `mee`, stopped in the third (r35), 216,951 after the first pass of `mee_short`, stopped (r36); 213,576 after the first pass of `mee` with the tree stage's hold sessions, and 213,459 with a free site beside every cell (trial `pad`), both stopped (r37) | r08, r09, r23, r29, r30, r35, r36, r37; r30 and r10 sign-off |
 | sustained rate on counter hits | at most 18 cycles a line | 16.91 cycles a line on the RTL of `4b1dc2c` (17.11 before it); 25.17 with two round units, where the rate is not required | bench `test=workload`; `make bench-two-units` |
 | keystream of a read hit | at most 26 cycles | 26 cycles, equal to the `LATENCY` register, with three and with two round units (two gave 45 before `4b1dc2c`) | bench `test=latency`; `make bench-two-units` |
 | loaded keystream latency | reported | 67.4 cycles on the RTL of `4b1dc2c` (75.4 before it) | bench `test=workload` |
@@ -84,9 +84,10 @@ The tree stage now repairs hold in sessions of its own after the tree, first wit
 `ctl_clk`'s paths left out, then at each corner alone (run r37, `runs/r37_hold_sessions_pad.rst`). On the base's tree
 hold meets at both corners read alone (25.0 ps at SS, 10.0 ps at FF) with 2,681 buffers, and setup at SS stays at
 -111.3 ps. The ECO's hold sessions go slow before fast, and a setup session at SS follows them; tried on the base's global routes
-with placement estimates, they met hold at every corner and mode and left -64.8 ps of setup at SS (TNS -477 ps). A free site beside
-every cell (trial variant `pad`) left 213,459 violations after the first detailed-routing pass, with the keep-outs
-and shorts on M2 within 5% of r36's, so it was not taken into the flow.
+with placement estimates, they met hold at every corner and mode and left -64.8 ps of setup at SS (TNS -477 ps). On the shortened
+outline's tree the same sessions close hold at both corners (26.1 ps at SS, 9.7 ps at FF) with 437 buffers and leave
+setup at -59.9 ps. A free site beside every cell (trial variant `pad`) left 213,459 violations after the first
+detailed-routing pass against 213,576 without it, so it was not taken into the flow.
 
 On that RTL the base `mee` was routed in detail through four passes in run r29 (`runs/r29_route.rst`) from r28's
 global routes, which left 36,351 violations of the router's rules, and run r30 (`runs/r30_signoff_continue.rst`)
@@ -139,7 +140,7 @@ What is open (also in `signoff/pending`):
 
 - Layout of the current RTL. Both outlines have reached their trees and global routes in each of r33 to r36, and
   the base again in r37 with the tree stage's new hold sessions; the base's detailed routing (two passes in r35,
-  122,603 violations), the shortened outline's (one pass in r36, 216,951 violations), the ECO, the finish stage and
+  122,603 violations; one in r37, 213,576), the shortened outline's (one pass in r36, 216,951 violations), the ECO, the finish stage and
   sign-off of both outlines are still to run, once. The machine was replaced before each of r33 to r37, so `build/`
   has started empty in each session, and the stages to the global routes take some 2.5 to 3.5 hours of a session.
 - Routing. r29's four passes on the RTL of `a863504` left 36,351 violations, 54% of them in three 36 um bins of the
@@ -152,7 +153,7 @@ What is open (also in `signoff/pending`):
   pin access and three incremental passes (the first reached 40% in 21 min, swapping) before it repairs. The cause in
   the band is east-west demand: some 4,300 nets cross each vertical cut between the counter columns (r23), where the
   macro rows leave M6 as the only east-west layer. Counter macros turned by 90 degrees get no pin access (DRT-0073)
-  and stay upright. A free site beside every cell left the first pass's M2 violations within 5% (r37).
+  and stay upright. A free site beside every cell left the first pass's M2 violations within 4% of the same flow without it (r37).
 - Timing. Sign-off on r29's routed base (RTL of `a863504`): -237.9 ps at SS (6,231 endpoints, 315.7 ns), -40.2 ps at TT, met at FF;
   the worst path is r28's detoured `lookup_line[18]` to `u_dispatch.s2_hazard` (-225.2 ps on the saved global
   routes, r29). The flow's OpenRCX reading of that route (+57.6 ps, r29) was wrong and is not used. The failing
@@ -208,7 +209,8 @@ What is open (also in `signoff/pending`):
   (r37). The base's global routes start their setup repair at -262.7 ps (4,700 endpoints) and end it at -131.2 ps,
   against -171.4 ps (2,602) and -85.6 ps in r34 and r35, for a cause not found (r37). The ECO's new order has run only on global routes with placement estimates
   (r37). The chains of the shortened outline cross from `clk` flops into
-  `ctl_clk` flops in `u_regs`, whose tree arrives some 110 ps later (r34). `scan_en` is buffered by a chain of 30
+  `ctl_clk` flops in `u_regs`, whose tree arrives some 110 ps later (r34); the tree stage's hold sessions now repair
+  those paths at each corner alone (r37). `scan_en` is buffered by a chain of 30
   placement buffers, which the shift clock's 10 ns hides (r31). `ctl_rst_n` is budgeted from the core clock's mean
   arrival, while it is sampled by `ctl_clk`.
 - The design is one flat level, so no flat-timing script across levels is needed.
