@@ -80,14 +80,14 @@ gate from the slow one. Read one corner at a time on the trees (r36, `runs/r36_h
 shortened outline's `u_regs` scan inputs. The shortened outline's detailed routing on the current RTL (r36) ended its
 first pass with 216,951 violations and was stopped at the session's end.
 
-The tree stage now repairs hold in sessions of its own after the tree, first with both corners loaded and
-`ctl_clk`'s paths left out, then at each corner alone (run r37, `runs/r37_hold_sessions_pad.rst`). On the base's tree
-hold meets at both corners read alone (25.0 ps at SS, 10.0 ps at FF) with 2,681 buffers, and setup at SS stays at
--111.3 ps. The ECO's hold sessions go slow before fast, and a setup session at SS follows them; tried on the base's global routes
-with placement estimates, they met hold at every corner and mode and left -64.8 ps of setup at SS (TNS -477 ps). On the shortened
-outline's tree the same sessions close hold at both corners (26.1 ps at SS, 9.7 ps at FF) with 437 buffers and leave
-setup at -59.9 ps. A free site beside every cell (trial variant `pad`) left 213,459 violations after the first
-detailed-routing pass against 213,576 without it, so it was not taken into the flow.
+The tree stage now repairs hold in sessions of its own after the tree, first with both corners loaded and `ctl_clk`'s
+paths left out, then at each corner alone (run r37, `runs/r37_hold_sessions_pad.rst`). On the base's tree hold meets
+at both corners read alone (25.0 ps at SS, 10.0 ps at FF) with 2,681 buffers, and setup at SS stays at -111.3 ps. The
+ECO's hold sessions go slow before fast, and a setup session at SS follows them; tried on the base's global routes
+with placement estimates, they met hold at every corner and mode and left -64.8 ps of setup at SS (TNS -477 ps). On
+the shortened outline's tree the same sessions close hold at both corners (26.1 ps at SS, 9.7 ps at FF) with 437
+buffers and leave setup at -59.9 ps. A free site beside every cell (trial variant `pad`) left 213,459 violations after
+the first detailed-routing pass against 213,576 without it, so it was not taken into the flow.
 
 On that RTL the base `mee` was routed in detail through four passes in run r29 (`runs/r29_route.rst`) from r28's
 global routes, which left 36,351 violations of the router's rules, and run r30 (`runs/r30_signoff_continue.rst`)
@@ -205,14 +205,14 @@ What is open (also in `signoff/pending`):
   as a survivor and mutant 31 was not drawn, with the same figures. Its output hash, taken as above, is identical
   with and without it.
 - Weaknesses found and not mended. The tree stage's last hold session loads FF alone and guards the slow corner's
-  setup only through a 250 ps setup margin at FF; on the base's tree it added 480 buffers and 637 ps of TNS at SS
-  (r37). The base's global routes start their setup repair at -262.7 ps (4,700 endpoints) and end it at -131.2 ps,
-  against -171.4 ps (2,602) and -85.6 ps in r34 and r35, for a cause not found (r37). The ECO's new order has run only on global routes with placement estimates
-  (r37). The chains of the shortened outline cross from `clk` flops into
-  `ctl_clk` flops in `u_regs`, whose tree arrives some 110 ps later (r34); the tree stage's hold sessions now repair
-  those paths at each corner alone (r37). `scan_en` is buffered by a chain of 30
-  placement buffers, which the shift clock's 10 ns hides (r31). `ctl_rst_n` is budgeted from the core clock's mean
-  arrival, while it is sampled by `ctl_clk`.
+  setup only through a 250 ps setup margin at FF; on the base's tree the three sessions added 2,681 buffers (480 of
+  them at FF alone) and 637 ps of TNS at SS (r37). The base's global routes start their setup repair at -262.7 ps
+  (4,700 endpoints) and end it at -131.2 ps, against -171.4 ps (2,602) and -85.6 ps in r34 and r35, for a cause not
+  found (r37). The ECO's new order has run only on global routes with placement estimates (r37). The chains of the
+  shortened outline cross from `clk` flops into `ctl_clk` flops in `u_regs`, whose tree arrives some 110 ps later
+  (r34); the tree stage's hold sessions now repair those paths at each corner alone (r37). `scan_en` is buffered by a
+  chain of 30 placement buffers, which the shift clock's 10 ns hides (r31). `ctl_rst_n` is budgeted from the core
+  clock's mean arrival, while it is sampled by `ctl_clk`.
 - The design is one flat level, so no flat-timing script across levels is needed.
 
 ## Sign-off
@@ -232,11 +232,11 @@ KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command, in three parts side by side: sign-off of lock, design, bench, coverage and mutants (`SIGNOFF_CORES` threads); the flow through placement of `mee` with its checks and `signoff run --early` on both levels (`NUM_CORES` threads); and the four-state reset check, the floorplan rule script and the one-hot check, each with its fault. The checks after placement, the scan reorder check among them, run side by side, and the early sign-off of `mee_short` starts after synthesis (r25, r26); 2,722 s on a clean clone of `66c3a72` with r28's global routing of both outlines on the machine (2,983 s on `b938475`) |
-| `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short`, or `FLOW_VARIANT=band` or `stagger` for the floorplan trials of r11 (`flow/band.mk`, `flow/stagger.mk`), whose synthesis gives the base's netlist |
+| `make place`, `cts`, `grt`, `route`, `finish` | the flow of `mee` to that stage in `build/mee`; add `FLOW_VARIANT=short` for `mee_short`, `FLOW_VARIANT=band` or `stagger` for the floorplan trials of r11 (`flow/band.mk`, `flow/stagger.mk`), or `FLOW_VARIANT=pad` for the padding trial of r37 (`flow/pad.mk`), whose synthesis gives the base's netlist. `cts` ends with the hold sessions of `flow/hold_repair.tcl` (both corners without `ctl_clk`'s paths, then SS and FF alone), and `grt`'s repair on the global routes repairs setup only |
 | `make place-timing`, `report-placed` | the placement's own repair branch of `mee` (threshold swap by `flow/vt_swap.tcl`, then `repair_timing`, then a second repair once legal by `flow/repair_again.tcl`; about an hour on six threads in r20), and its timing by unit at SS with `scan_en` held low (`flow/report_placed.tcl`): the trial netlist's placed figure |
 | `make route-continue` | continues a detailed route that stopped, or that ended its passes with violations left, from the router's last saved pass (`flow/route_continue.tcl`; the route stage saves one after each pass by `flow/route_snapshots.tcl`), then finishes the route stage; only a route started with the current inputs (`flow/stamp.sh continue`, which clears the finish stage of an ended route). Tried on the small trial of `flow/trials/route_resume` (r28), not yet on `mee` |
 | `make short` | the base through placement, its scan-inserted netlist, and `mee_short` to GDS |
-| `make eco` | the timing ECO stage of an outline (`FLOW_VARIANT`), between `route` and `finish`: parasitics extracted from the routed database, one OpenROAD session a repair step with one corner loaded (slew and capacitance, setup at SS, hold at FF and SS in both modes, `flow/eco.mk`), then the changed nets routed again; its result is the database that `finish`, sign-off and the views read. Written and tried on small databases only; it has not run on a routed `mee` |
+| `make eco` | the timing ECO stage of an outline (`FLOW_VARIANT`), between `route` and `finish`: parasitics extracted from the routed database, one OpenROAD session a repair step with one corner loaded (slew and capacitance, setup at SS, hold at SS and then FF in both modes, setup at SS again, `flow/eco.mk`), then the changed nets routed again; its result is the database that `finish`, sign-off and the views read. Its steps ran on global routes of `mee` with placement estimates (`flow/trials/eco_estimate/run.sh`, r37); it has not run on a routed `mee` |
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` on each, and the own checks (hours) |
 | `scripts/grt_probe.tcl` | the global-routing probe of r11: a placed database routed with every layer derated by 0.30, its overflow written as a marker report for `make hotspots`'s script (`MEE_DB`, `MEE_PROBE_REPORT`) |
 | `make hotspots` | where the router's markers of a routed level lie, in bins of 12 um with the cells' utilization and pin density under them and the units of the marked nets (`scripts/route_hotspots.tcl`); add `FLOW_VARIANT=short`. It reads the ECO's routed database and report; a stopped route is read from a saved pass with `HOTSPOT_DB` and `HOTSPOT_REPORT` (the router writes its report after every pass from the second, `5_route_drc.rpt-N.rpt`, `flow/route_snapshots.tcl`) |
