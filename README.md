@@ -14,7 +14,7 @@ its supply wires and routing: macros outlined and named, cells coloured by the u
 flat netlist carry none and are grey). The routing still holds 36,351 violations of the router's rules, most in the
 middle band between the counter macro rows where the tree walker (red) sits. The pictures are made by
 `make picture` (`scripts/layout_picture.py`). The placement with the clock tree is `doc/images/mee_base_4_cts.png`
-(run r26), the placement of r22 is `doc/images/mee_base_3_place.png`, and the global-routing map by layer after the
+(current RTL, run r37), the placement of r22 is `doc/images/mee_base_3_place.png`, and the global-routing map by layer after the
 own clock trunk is `doc/images/mee_base_4_cts_congestion.png` (r24, at the derating of `flow/route_pre.tcl`, no
 overflow after 10 passes, `make congestion-map`). The routed `mee_short` is `doc/images/mee_short_6_final.png`
 (run r09, RTL of `17080c3`).*
